@@ -4,7 +4,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build
-NUM_CORES := 4
+# Results repeat exactly only at a fixed thread count
+NUM_CORES := 8
 PLATFORM  := ihp-sg13g2
 
 export NUM_CORES

@@ -270,7 +270,8 @@ module trb_derandomizer #(
       .bist_wen  (bist_wen[b]),
       .bist_ren  (bist_ren[b]),
       .bist_addr (bist_addr[9*b +: 9]),
-      .bist_din  (bist_din[64*b +: 64])
+      .bist_din  (bist_din[64*b +: 64]),
+      .rst_n     (rst_n)
     );
 
     // The pin registers load only in the cycle after a read, so a pair stays

@@ -119,6 +119,7 @@ module trb_event_side
   ) u_algo_buffer (
     .clk_bx    (clk_bx),
     .rst_bx_n  (rst_bx_n),
+    .rst_core_n (rst_core_n),
     .bx_data   (bx_algo),
     .bx_waddr  (bx_waddr),
     .bx_wen    (bx_wen),

@@ -16,6 +16,7 @@ module trb_latency_buffer
 
   // Core side reads
   input  logic                  clk_core,
+  input  logic                  rst_core_n,   // read only by the macros' assertions
   input  logic                  sram_read,
   input  logic [AW-1:0]         sram_addr,
   output logic [LANES*32-1:0]   sram_dout,
@@ -66,7 +67,8 @@ module trb_latency_buffer
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din)
+      .bist_din  (bist_din),
+      .rst_n     (rst_core_n)
     );
   end
 

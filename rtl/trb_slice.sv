@@ -79,6 +79,7 @@ module trb_slice
   ) u_buffer (
     .clk_bx    (clk_bx),
     .rst_bx_n  (bx_rst_n),
+    .rst_core_n (core_rst_n),
     .bx_data   (bx_obj),
     .bx_waddr  (bx_waddr),
     .bx_wen    (bx_wen),

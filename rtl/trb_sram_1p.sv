@@ -19,7 +19,10 @@ module trb_sram_1p (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [63:0] bist_din
+  input  logic [63:0] bist_din,
+
+  // Reset of the clk domain, read only by the assertions below
+  input  logic        rst_n
 );
 
   // A_DLY must be tied to 1 (macro datasheet)
@@ -43,8 +46,8 @@ module trb_sram_1p (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // BIST enable idle cycles
-  bist_enable_idle: assert property (@(posedge clk)
+  // BIST enable idle cycles, judged once the reset has acted
+  bist_enable_idle: assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
     $changed(bist_en) |-> !(men | bist_men) && !$past(men | bist_men));
 
 endmodule

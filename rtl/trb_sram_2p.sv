@@ -23,7 +23,10 @@ module trb_sram_2p (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [31:0] bist_din
+  input  logic [31:0] bist_din,
+
+  // Core reset, read only by the assertions below
+  input  logic        rst_n
 );
 
   logic [31:0] a_dout_unused;
@@ -66,8 +69,8 @@ module trb_sram_2p (
     .B_BIST_BM   ({32{1'b1}})
   );
 
-  // BIST enable idle cycles
-  bist_enable_idle: assert property (@(posedge b_clk)
+  // BIST enable idle cycles, judged once the core reset has acted
+  bist_enable_idle: assert property (@(posedge b_clk) disable iff (!rst_n || !$past(rst_n))
     $changed(bist_en) |-> !(b_men | bist_men) && !$past(b_men | bist_men));
 
 endmodule

@@ -78,7 +78,11 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN      = 0.03
-export SETUP_SLACK_MARGIN     = 0.0
+export SETUP_SLACK_MARGIN     = 0.05
+# Run r09 met slew and capacitance at global route and missed them once
+# extracted (45 and 47 pins, up to 416 fF against 300): repair with headroom
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(SLICE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW)/place.tcl
