@@ -125,23 +125,30 @@ slice-clocks: slice-cts
 # Routed views for the top: layout, LEF, netlist, parasitics, constraints,
 # Liberty written one corner a session from the extracted database, and the
 # clock arrivals that the top's tree balances against
+# A view is replaced only when its content changes, so the top does not
+# rebuild from synthesis after every call.
+SLICE_VIEWS_NEW = $(slice_WORK)/views_new
+
 slice-views: slice-finish
-	rm -rf $(SLICE_VIEWS)
-	mkdir -p $(SLICE_VIEWS)/logs
+	rm -rf $(SLICE_VIEWS_NEW)
+	mkdir -p $(SLICE_VIEWS_NEW)/logs $(SLICE_VIEWS)
 	for corner in fast typ slow; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_FINAL).odb ABSTRACT_SDC=$(SLICE_FINAL).sdc \
-	  ABSTRACT_SPEF=$(SLICE_FINAL).spef ABSTRACT_DIR=$(SLICE_VIEWS) \
+	  ABSTRACT_SPEF=$(SLICE_FINAL).spef ABSTRACT_DIR=$(SLICE_VIEWS_NEW) \
 	  openroad -no_init -no_splash -exit flow/trb_slice/abstract.tcl \
-	    > $(SLICE_VIEWS)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	    > $(SLICE_VIEWS_NEW)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(SLICE_FINAL).odb CLOCK_SDC=$(SLICE_FINAL).sdc \
-	  CLOCK_SPEF=$(SLICE_FINAL).spef CLOCK_REPORT=$(SLICE_VIEWS)/trb_slice_clocks.txt \
+	  CLOCK_SPEF=$(SLICE_FINAL).spef CLOCK_REPORT=$(SLICE_VIEWS_NEW)/trb_slice_clocks.txt \
 	  openroad -no_init -no_splash -exit flow/trb_slice/clock_report.tcl \
-	    > $(SLICE_VIEWS)/logs/clocks_$$corner.log 2>&1 || exit 1; \
+	    > $(SLICE_VIEWS_NEW)/logs/clocks_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(SLICE_FINAL).gds  $(SLICE_VIEWS)/trb_slice.gds
-	cp $(SLICE_FINAL).v    $(SLICE_VIEWS)/trb_slice.v
-	cp $(SLICE_FINAL).spef $(SLICE_VIEWS)/trb_slice.spef
-	cp $(SLICE_FINAL).sdc  $(SLICE_VIEWS)/trb_slice.sdc
+	cp $(SLICE_FINAL).gds  $(SLICE_VIEWS_NEW)/trb_slice.gds
+	cp $(SLICE_FINAL).v    $(SLICE_VIEWS_NEW)/trb_slice.v
+	cp $(SLICE_FINAL).spef $(SLICE_VIEWS_NEW)/trb_slice.spef
+	cp $(SLICE_FINAL).sdc  $(SLICE_VIEWS_NEW)/trb_slice.sdc
+	cd $(SLICE_VIEWS_NEW) && for view in *.*; do \
+	  cmp -s $$view ../views/$$view || cp $$view ../views/$$view; done
+	rm -rf $(SLICE_VIEWS)/logs && cp -r $(SLICE_VIEWS_NEW)/logs $(SLICE_VIEWS)/logs
 	ls -l $(SLICE_VIEWS)
 
 # ==============================================================================
@@ -179,7 +186,8 @@ ci-function:
 ci-slice: slice-place
 	$(MAKE) --no-print-directory slice-check slice-check-refuses slice-early
 
-ci-top: top-synth
+ci-top:
+	$(MAKE) --no-print-directory TOP_SLICE_FROM=placed top-synth
 	signoff run signoff/trb_top.toml --early $(top_RESULTS)/1_2_yosys.v
 
 # ==============================================================================

@@ -28,7 +28,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p3
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(TOP_SLICE_VIEWS)/trb_slice_typ.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) \
-                              $(wildcard $(TOP_SLICE_VIEWS)/6_final.gds)
+                              $(wildcard $(TOP_SLICE_VIEWS)/trb_slice.gds)
 
 # ==============================================================================
 # Synthesis
@@ -105,13 +105,16 @@ export TOP_SDC                = $(SDC_FILE)
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/fill.tcl
 
-# Antennas are repaired once, in antennas.tcl, with a ratio margin
-export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas are repaired on the global route with a ratio margin
+# (antennas.tcl), and again after detailed routing: with filler placed
+# ahead of the router, run r10 left 18 nets over the ratio and no site free
+# for a diode. Filler now follows routing, as in the slice.
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 
-# Filler cells only, no decap, placed ahead of detailed routing (fill.tcl)
+# Filler cells only, no decap
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ==============================================================================

@@ -5,7 +5,20 @@
 top_WORK    = $(BUILD)/trb_top
 top_RESULTS = $(top_WORK)/results/$(PLATFORM)/trb_top/base
 top_OUTLINE = $(top_WORK)/outline.mk
-top_ORFS    = $(ORFS) DESIGN_CONFIG=flow/trb_top/config.mk WORK_HOME=$(top_WORK) TOP_OUTLINE=$(top_OUTLINE)
+
+# The top is built against the routed slice's hand-off views (slice-views).
+# CI builds it against the placed slice's abstract: TOP_SLICE_FROM=placed.
+TOP_SLICE_FROM ?= views
+ifeq ($(TOP_SLICE_FROM),placed)
+top_SLICE_DEP   = slice-abstract
+top_SLICE_VIEWS = $(slice_RESULTS)
+else
+top_SLICE_DEP   = slice-views
+top_SLICE_VIEWS = $(SLICE_VIEWS)
+endif
+
+top_ORFS    = $(ORFS) DESIGN_CONFIG=flow/trb_top/config.mk WORK_HOME=$(top_WORK) TOP_OUTLINE=$(top_OUTLINE) \
+              TOP_SLICE_VIEWS=$(abspath $(top_SLICE_VIEWS))
 
 .PHONY: top-synth top-outline top-floorplan top-place top-timing top-ir top-early top-picture top-clean
 .PHONY: top-cts top-clocks top-grt top-route top-finish top-views top-signoff
@@ -14,7 +27,7 @@ top_ORFS    = $(ORFS) DESIGN_CONFIG=flow/trb_top/config.mk WORK_HOME=$(top_WORK)
 # Synthesis and outline
 # ==============================================================================
 
-top-synth: slice-abstract
+top-synth: $(top_SLICE_DEP)
 	$(top_ORFS) synth
 
 top-outline: top-synth
@@ -90,7 +103,7 @@ top-route: top-grt
 # ==============================================================================
 
 # Until the slice has a GDS of its own, its cell stays empty in the top's GDS
-top_SLICE_GDS = $(BUILD)/trb_slice/results/$(PLATFORM)/trb_slice/base/6_final.gds
+top_SLICE_GDS = $(top_SLICE_VIEWS)/trb_slice.gds
 top_GDS_EMPTY = $(if $(wildcard $(top_SLICE_GDS)),,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|trb_slice')
 
 top-finish: top-route
