@@ -159,6 +159,30 @@ slice-views: slice-finish
 include $(filter-out %/config.mk,$(wildcard flow/*/*.mk))
 
 # ==============================================================================
+# Whole sign-off
+# ==============================================================================
+
+# Both levels from a clean checkout to GDS and hand-off views, the sign-off
+# command at each level, and the project's own checks on the final netlists:
+# scan shift through every chain, the four-state simulation and flat timing
+# with extracted parasitics. Every check runs even when one before it fails;
+# the target fails at the end if any did.
+.PHONY: signoff
+signoff: slice-views top-views
+	status=0; \
+	signoff run signoff/trb_slice.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/trb_top.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_ODB=$(SLICE_FINAL).odb || status=1; \
+	$(MAKE) --no-print-directory top-scan-sim top_SCAN_ODB=$(top_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory flat-timing $(FINAL_CHECKS) || status=1; \
+	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
+	exit $$status
+
+FINAL_CHECKS = CHECK_TOP_NETLIST=$(top_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_FINAL).v \
+  CHECK_TOP_SPEF=$(top_RESULTS)/6_final.spef CHECK_SLICE_SPEF=$(SLICE_FINAL).spef CHECK_PARASITICS=extracted
+
+# ==============================================================================
 # Documentation picture
 # ==============================================================================
 

@@ -121,10 +121,22 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - -
      - channel east of slice 3, blocked channels, wider column
+   * - r11
+     - trb_slice
+     - sign-off (routed, GDS)
+     - -0.975
+     - -7.535
+     - +0.015
+     - 0
+     - 0
+     - -
+     - RTL freeze; grid, gatesim and IR pass; setup and slew left for an ECO
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
 ``r05_top_placed.rst``, ``r06_top_ir_early.rst``,
 ``r07_scan_placed.rst``, ``r08_formatter_pipeline.rst``, ``r09_slice_routed.rst``,
-``r10_top_routed.rst``. In r07 and r08 the
+``r10_top_routed.rst``, ``r11_slice_signoff.rst``, ``r12_top_signoff.rst``.
+In r09, r11 and r12, WNS, TNS and hold are the sign-off run's, on extracted
+parasitics. In r07 and r08 the
 slice's figure comes first.

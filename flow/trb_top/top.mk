@@ -70,7 +70,7 @@ top_SCAN_ODB ?= $(top_RESULTS)/3_place.odb
 .PHONY: top-scan-sim
 top-scan-sim: top-place
 	scripts/scan_shift.py --odb $(top_SCAN_ODB) --chains $(top_RESULTS)/scan_chains.txt \
-	  --work $(top_WORK)/scan_shift --lib $(slice_RESULTS)/trb_slice_typ.lib \
+	  --work $(top_WORK)/scan_shift --lib $(top_SLICE_VIEWS)/trb_slice_typ.lib \
 	  --lib $(SRAM_LIBS)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 	  --lib $(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
