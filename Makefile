@@ -171,7 +171,7 @@ include $(filter-out %/config.mk,$(wildcard flow/*/*.mk))
 signoff: slice-views top-views
 	status=0; \
 	signoff run signoff/trb_slice.toml -D build=$(BUILD) || status=1; \
-	signoff run signoff/trb_top.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/trb_top.toml -D build=$(BUILD) -D slice=$(SLICE_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_ODB=$(SLICE_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory top-scan-sim top_SCAN_ODB=$(top_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS) || status=1; \
@@ -188,10 +188,16 @@ FINAL_CHECKS = CHECK_TOP_NETLIST=$(top_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(
 
 # doc/layout.png and doc/slice.png are generated here from the placed
 # levels and committed
-.PHONY: doc-picture
+.PHONY: doc-picture doc-routed-picture
 doc-picture: top-picture slice-picture
 	convert $(top_WORK)/trb_top.png -resize 1400x -colors 64 doc/layout.png
 	convert $(slice_WORK)/trb_slice.png -resize 500x -colors 64 doc/slice.png
+
+# doc/top_routed.png and doc/slice_routed.png: the flow's own pictures of the
+# final layouts (report stage of ORFS), generated here and committed
+doc-routed-picture: top-finish
+	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/base/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
+	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/base/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
 
 # ==============================================================================
 # Continuous integration
@@ -212,7 +218,7 @@ ci-slice: slice-place
 
 ci-top:
 	$(MAKE) --no-print-directory TOP_SLICE_FROM=placed top-synth
-	signoff run signoff/trb_top.toml --early $(top_RESULTS)/1_2_yosys.v
+	signoff run signoff/trb_top.toml --early $(top_RESULTS)/1_2_yosys.v -D slice=$(slice_RESULTS)
 
 # ==============================================================================
 # Own checks on both levels

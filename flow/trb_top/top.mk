@@ -60,7 +60,7 @@ top-ir: top-place
 	  LIB_FILES='$$(TYP_LIB_FILES)' CORNERS= TOP_IR_DIR=$(top_WORK)/ir TOP_SLICE_MW=$(top_SLICE_MW)
 
 top-early: top-place
-	signoff run signoff/trb_top.toml --early $(top_RESULTS)/3_place.odb -D build=$(BUILD)
+	signoff run signoff/trb_top.toml --early $(top_RESULTS)/3_place.odb -D build=$(BUILD) -D slice=$(top_SLICE_VIEWS)
 
 # Shift through the top's own chains, and through each slice's ports with the
 # slice as one stage; the slices' chains are shifted by slice-scan-sim.
@@ -87,7 +87,7 @@ top-cts: top-place
 
 # Skew and insertion delay per clock, and timing with the tree
 top-clocks: top-cts
-	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/clocks.tcl RUN_LOG_NAME_STEM=4_2_clocks
+	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/clocks.tcl RUN_LOG_NAME_STEM=4_2_clocks TOP_STAGE=4_cts
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=4_3_timing TOP_STAGE=4_cts
 
 # Congestion is judged here before the detailed router starts
@@ -123,7 +123,7 @@ top-views: top-finish
 	cp $(top_RESULTS)/6_final.sdc $(top_VIEWS)/trb_top.sdc
 
 top-signoff: top-finish
-	signoff run signoff/trb_top.toml -D build=$(BUILD)
+	signoff run signoff/trb_top.toml -D build=$(BUILD) -D slice=$(top_SLICE_VIEWS)
 
 top-clean:
 	rm -rf $(top_WORK)
