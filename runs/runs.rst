@@ -131,6 +131,16 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - -
      - RTL freeze; grid, gatesim and IR pass; setup and slew left for an ECO
+   * - r12
+     - trb_top
+     - sign-off (routed, GDS; drc not ended)
+     - -4.785
+     - -75.37
+     - -0.342
+     - 0
+     - not ended
+     - -
+     - antennas after detailed routing; derandomizer placement to fix
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
