@@ -104,10 +104,55 @@ slice-scan-sim: slice-place
 	  --work $(slice_WORK)/scan_shift --lib $(SRAM_LIBS)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
 # ==============================================================================
+# Repair on the routed database
+# ==============================================================================
+
+# A round repairs a routed level on global-route estimates with the level's
+# fitted layer parasitics (flow/<level>/layer_rc.tcl, used by the repair
+# only), and is judged before and after on an extraction with the kit's
+# rules, each corner's capacitance scaled as sign-off scales it. It reads the
+# final database of one variant and writes another, whose report and GDS
+# stages are the flow's own.
+KIT_RCX_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO_CAP_FACTORS = slow 1.12 fast 0.88
+
+# $(1) level prefix, $(2) design, $(3) variant read, $(4) its file that the
+# round waits for, $(5) variant written, $(6) repair settings
+define eco_round
+$(1)_$(5)_DIR = $$($(1)_WORK)/results/$(PLATFORM)/$(2)/$(5)
+$(1)_$(5)_ORFS = $$($(1)_ORFS) FLOW_VARIANT=$(5) ECO_RCX_RULES=$(KIT_RCX_RULES) \
+  'ECO_CAP_FACTORS=$(ECO_CAP_FACTORS)' LAYER_PARASITICS_FILE=flow/$(2)/layer_rc.tcl
+
+$$($(1)_$(5)_DIR)/6_1_fill.odb: $(4) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(2)/layer_rc.tcl
+	mkdir -p $$($(1)_$(5)_DIR)
+	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_0_extract \
+	  EXTRACT_DB=../$(3)/6_final.odb EXTRACT_SDC=../$(3)/6_final.sdc EXTRACT_SPEF=$$($(1)_$(5)_DIR)/6_eco_before
+	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_FROM=$(3) ECO_SPEF=$$($(1)_$(5)_DIR)/6_eco_before $(6)
+	cp $$($(1)_$(5)_DIR)/6_1_fill.sdc $$($(1)_$(5)_DIR)/6_final.sdc
+
+$$($(1)_$(5)_DIR)/6_eco_after.slow.spef: $$($(1)_$(5)_DIR)/6_1_fill.odb
+	$$($(1)_ORFS) FLOW_VARIANT=$(5) RCX_RULES=$(KIT_RCX_RULES) do-6_report do-gds $$($(1)_GDS_EMPTY)
+	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_3_extract \
+	  EXTRACT_DB=6_final.odb EXTRACT_SDC=6_final.sdc EXTRACT_SPEF=$$($(1)_$(5)_DIR)/6_eco_after
+endef
+
+# Hold is left to the flow in the slice, since the estimates read it up to
+# 0.2 ns worse than the extraction. A second round (run r13) found no
+# global route for the repaired slice (GRT-0116, and RSZ-0074 in the
+# repair), so there is one.
+SLICE_ECO = ECO_ROUTE_TCL=flow/trb_slice/global_route.tcl ECO_CLOCK_SLEW=0.14 ECO_HOLD=0
+$(eval $(call eco_round,slice,trb_slice,base,$(slice_RESULTS)/6_final.odb,eco,$(SLICE_ECO)))
+
+.PHONY: slice-eco
+slice-eco: slice-finish
+	$(MAKE) --no-print-directory $(slice_eco_DIR)/6_eco_after.slow.spef
+
+# ==============================================================================
 # Slice clock tree and hand-off views
 # ==============================================================================
 
-SLICE_FINAL = $(slice_RESULTS)/6_final
+SLICE_FINAL = $(slice_eco_DIR)/6_final
 SLICE_VIEWS = $(slice_WORK)/views
 
 .PHONY: slice-clocks slice-views
@@ -123,18 +168,20 @@ slice-clocks: slice-cts
 	cat $(slice_WORK)/clocks.txt
 
 # Routed views for the top: layout, LEF, netlist, parasitics, constraints,
-# Liberty written one corner a session from the extracted database, and the
-# clock arrivals that the top's tree balances against
+# Liberty written one corner a session from the repaired database with that
+# corner's scaled parasitics (nominal at typical), and the clock arrivals
+# that the top's tree balances against
 # A view is replaced only when its content changes, so the top does not
 # rebuild from synthesis after every call.
 SLICE_VIEWS_NEW = $(slice_WORK)/views_new
 
-slice-views: slice-finish
+slice-views: slice-eco
 	rm -rf $(SLICE_VIEWS_NEW)
 	mkdir -p $(SLICE_VIEWS_NEW)/logs $(SLICE_VIEWS)
 	for corner in fast typ slow; do \
+	  spef=$(slice_eco_DIR)/6_eco_after.$$corner.spef; [ -f $$spef ] || spef=$(SLICE_FINAL).spef; \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_FINAL).odb ABSTRACT_SDC=$(SLICE_FINAL).sdc \
-	  ABSTRACT_SPEF=$(SLICE_FINAL).spef ABSTRACT_DIR=$(SLICE_VIEWS_NEW) \
+	  ABSTRACT_SPEF=$$spef ABSTRACT_DIR=$(SLICE_VIEWS_NEW) \
 	  openroad -no_init -no_splash -exit flow/trb_slice/abstract.tcl \
 	    > $(SLICE_VIEWS_NEW)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(SLICE_FINAL).odb CLOCK_SDC=$(SLICE_FINAL).sdc \
@@ -163,7 +210,8 @@ include $(filter-out %/config.mk,$(wildcard flow/*/*.mk))
 # ==============================================================================
 
 # Both levels from a clean checkout to GDS and hand-off views, the sign-off
-# command at each level, and the project's own checks on the final netlists:
+# command at each level, its power and drop of the BIST run (design review
+# R6), and the project's own checks on the final netlists:
 # scan shift through every chain, the four-state simulation and flat timing
 # with extracted parasitics. Every check runs even when one before it fails;
 # the target fails at the end if any did.
@@ -172,15 +220,17 @@ signoff: slice-views top-views
 	status=0; \
 	signoff run signoff/trb_slice.toml -D build=$(BUILD) || status=1; \
 	signoff run signoff/trb_top.toml -D build=$(BUILD) -D slice=$(SLICE_VIEWS) || status=1; \
+	signoff run signoff/trb_slice_bist.toml --only power,ir -D build=$(BUILD) || status=1; \
+	signoff run signoff/trb_top_bist.toml --only power,ir -D build=$(BUILD) -D slice=$(SLICE_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_ODB=$(SLICE_FINAL).odb || status=1; \
-	$(MAKE) --no-print-directory top-scan-sim top_SCAN_ODB=$(top_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory top-scan-sim top_SCAN_ODB=$(top_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(FINAL_CHECKS) || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
 	exit $$status
 
-FINAL_CHECKS = CHECK_TOP_NETLIST=$(top_RESULTS)/6_final.v CHECK_SLICE_NETLIST=$(SLICE_FINAL).v \
-  CHECK_TOP_SPEF=$(top_RESULTS)/6_final.spef CHECK_SLICE_SPEF=$(SLICE_FINAL).spef CHECK_PARASITICS=extracted
+FINAL_CHECKS = CHECK_TOP_NETLIST=$(top_FINAL).v CHECK_SLICE_NETLIST=$(SLICE_FINAL).v \
+  CHECK_TOP_SPEF=$(top_FINAL).spef CHECK_SLICE_SPEF=$(SLICE_FINAL).spef CHECK_PARASITICS=extracted
 
 # ==============================================================================
 # Documentation picture
@@ -194,10 +244,10 @@ doc-picture: top-picture slice-picture
 	convert $(slice_WORK)/trb_slice.png -resize 500x -colors 64 doc/slice.png
 
 # doc/top_routed.png and doc/slice_routed.png: the flow's own pictures of the
-# final layouts (report stage of ORFS), generated here and committed
-doc-routed-picture: top-finish
-	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/base/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
-	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/base/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
+# repaired layouts (report stage of ORFS), generated here and committed
+doc-routed-picture: top-eco
+	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/eco/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
+	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/eco/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
 
 # ==============================================================================
 # Continuous integration

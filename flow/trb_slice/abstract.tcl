@@ -31,6 +31,11 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# The model would count the SDC's driving cells into every arc, the clock's
+# too, and so give the top about 25 ps of optimistic hold. The top drives
+# the ports itself.
+set_input_transition 0 [all_inputs]
+
 # The top adds the clock's source latency itself
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(ABSTRACT_DIR)/trb_slice_$corner.lib

@@ -5,11 +5,11 @@
 set block [ord::get_db_block]
 
 # ==============================================================================
-# SRAM clock pins on the register tree
+# SRAM clock pins on the tree
 # ==============================================================================
 
-# Buffers of the tree below a clock net whose outputs reach registers, as
-# {x y buffer} in dbu. Clock gates end the walk.
+# Buffers of the tree below a clock net whose outputs reach registers or
+# clock gates, as {x y buffer} in dbu. Clock gates end the walk.
 proc top_leaf_buffers {net} {
   set leaves {}
   set nets [list $net]
@@ -41,9 +41,14 @@ proc top_leaf_buffers {net} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, driven by the net
-# that feeds the nearest leaf buffer, so it sits at the leaves' level.
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest its clock
+# pins, on the net that feeds that leaf, so it sits at the leaves' level and
+# shares the leaf's wire. A buffer at the pins would hang a new wire on the
+# leaf's parent, which has to go round the macros. The second macro of a pair
+# takes the first one's leaf while its parent has room, so a pair that shares
+# its data registers is clocked together.
 set groups [dict create]
+set pair_leaf [dict create]
 foreach entry $::top_sram_clocks {
   lassign $entry inst_name pin net_name
   dict lappend groups [list $inst_name $net_name] $pin
@@ -64,6 +69,10 @@ dict for {key pins} $groups {
     lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $buffer]
   }
   set parent ""
+  set kind [list [[$inst getMaster] getName] $pins $net_name]
+  if {[dict exists $pair_leaf $kind]} {
+    set ranked [concat [list [list -1 [dict get $pair_leaf $kind]]] $ranked]
+  }
   foreach pair [lsort -integer -index 0 $ranked] {
     set buffer [lindex $pair 1]
     set feed [[$buffer findITerm A] getNet]
@@ -75,9 +84,10 @@ dict for {key pins} $groups {
   if {$parent eq ""} {
     utl::error FLW 931 "No leaf of $net_name has room for the clock of $inst_name"
   }
+  dict set pair_leaf $kind $buffer
 
   set sram_buffer [odb::dbInst_create $block [$buffer getMaster] clkbuf_sram_$index]
-  $sram_buffer setLocation $x $y
+  $sram_buffer setLocation [[$buffer getBBox] xMax] [[$buffer getBBox] yMin]
   $sram_buffer setPlacementStatus PLACED
   set sram_clock [odb::dbNet_create $block clknet_sram_$index]
   $sram_clock setSigType CLOCK
@@ -92,6 +102,69 @@ dict for {key pins} $groups {
     [$inst findITerm $pin] connect $sram_clock
   }
   utl::info FLW 932 "$inst_name [join $pins {, }] on [$parent getName] beside [$buffer getName]"
+  incr index
+}
+
+# ==============================================================================
+# Clock buffers over the fanout limit
+# ==============================================================================
+
+# The tree builder can leave a small gated tree with its root buffer driving
+# all its leaf buffers and dummy loads, past the Liberty fanout limit. The
+# loads are split along their wider spread, and the far half moves to a copy
+# of the buffer beside it.
+set fanout_limit 8
+set crowded {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > $fanout_limit} {
+    lappend crowded [list $net [$driver getInst] $loads]
+  }
+}
+
+set index 0
+foreach entry $crowded {
+  lassign $entry net buffer loads
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keys [expr {$span_x >= $span_y ? $xs : $ys}]
+  set ranked {}
+  foreach iterm $loads key $keys {
+    lappend ranked [list $key $iterm]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set moved [lrange $ranked [expr {[llength $ranked] / 2}] end]
+
+  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$index]
+  $copy setLocation [[$buffer getBBox] xMax] [[$buffer getBBox] yMin]
+  $copy setPlacementStatus PLACED
+  set half [odb::dbNet_create $block clknet_split_$index]
+  $half setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm X] connect $half
+  foreach pair $moved {
+    set iterm [lindex $pair 1]
+    $iterm disconnect
+    $iterm connect $half
+  }
+  utl::info FLW 936 "[$buffer getName] drove [llength $loads] loads, [llength $moved] moved to [$copy getName]"
   incr index
 }
 detailed_placement

@@ -30,6 +30,18 @@ utl::info FLW 929 "Moved $moved registers from the channels into the column"
 detailed_placement
 
 # ==============================================================================
+# Macro tree clusters
+# ==============================================================================
+
+# The slices and the top's clock gates share the macro tree. Left to itself,
+# the tree builder groups them in clusters up to 2.5 mm wide, and one such
+# cluster hung the builder's gates on a leaf beside slice 1, a wire across
+# slice 0 that global routing made 3 ns late. Below 1.3 mm no cluster reaches
+# from the column to slice 1. A limit of 100 um split the slices' own clk_bx
+# tree and left global-route overflow at the slice corners.
+set_cts_config -macro_clustering_size 4 -macro_clustering_max_diameter 1300
+
+# ==============================================================================
 # SRAM clock pins
 # ==============================================================================
 

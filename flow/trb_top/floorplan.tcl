@@ -85,6 +85,11 @@ foreach inst [concat $algorithm $banks] {
   fp_keepout $inst $halo
 }
 
+# The rows under the lower bank stay free of cells. A wire from there to the
+# bank channel has to go round the macro.
+set lower [[lindex $banks 1] getBBox]
+fp_blockage [$die xMin] [$die yMin] [expr {[$lower xMax] + [fp_dbu $halo]}] [expr {[$lower yMin] - [fp_dbu $halo]}]
+
 # ==============================================================================
 # Pins
 # ==============================================================================
@@ -104,12 +109,13 @@ foreach bterm [fp_bterms {bx_obj*}] {
   }
 }
 
-# Algorithm bits north and the readout stream south, each over the east end
-# of its SRAM pair, where the write registers and the output register sit
+# Algorithm bits north over the east end of their SRAM pair, where the write
+# registers sit. The readout stream leaves south between the banks and the
+# slices, so the output register sits in the open column east of the banks.
 set algorithm_east [expr {$west + [fp_um [[[lindex $algorithm 0] getMaster] getWidth]] + $halo}]
 set banks_east     [expr {$west + [fp_um [[[lindex $banks 0] getMaster] getWidth]] + $halo}]
 fp_place_pins north Metal2 {bx_algo*} [expr {$algorithm_east - 200}] [expr {$algorithm_east + 100}]
-fp_place_pins south Metal2 {ro_*}     [expr {$banks_east - 200}]     [expr {$banks_east + 100}]
+fp_place_pins south Metal2 {ro_*}     $banks_east                    [expr {$column - $halo}]
 
 # West edge, along the west channel, south to north: test, AXI4-Lite, clocks
 # and resets, then the accept side

@@ -110,19 +110,32 @@ top-finish: top-route
 	$(top_ORFS) finish $(top_GDS_EMPTY)
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=6_2_timing TOP_STAGE=6_final
 
-# GDS, LEF, netlist, SPEF and SDC of the routed top, and one Liberty view per
-# corner, each written in a session of its own
+# ==============================================================================
+# Repair on the routed database
+# ==============================================================================
+
+# As for the slice (Makefile, eco_round), with hold repaired too
+TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14 ECO_HOLD=1
+$(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO)))
+top_FINAL = $(top_eco_DIR)/6_final
+
+.PHONY: top-eco
+top-eco: top-finish
+	$(MAKE) --no-print-directory $(top_eco_DIR)/6_eco_after.slow.spef
+
+# GDS, LEF, netlist, SPEF and SDC of the repaired top, and one Liberty view
+# per corner, each written in a session of its own
 top_VIEWS = $(top_WORK)/views
 
-top-views: top-finish
+top-views: top-eco
 	mkdir -p $(top_VIEWS)
-	$(foreach corner,SLOW TYP FAST,$(top_ORFS) run RUN_SCRIPT=flow/trb_top/views.tcl \
+	$(foreach corner,SLOW TYP FAST,$(top_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/trb_top/views.tcl \
 	  RUN_LOG_NAME_STEM=7_views_$(corner) TOP_CORNER=$(corner) TOP_VIEWS=$(top_VIEWS) \
 	  CORNERS= LIB_FILES='$$($(corner)_LIB_FILES)' &&) true
-	cp $(top_RESULTS)/6_final.gds $(top_VIEWS)/trb_top.gds
-	cp $(top_RESULTS)/6_final.sdc $(top_VIEWS)/trb_top.sdc
+	cp $(top_FINAL).gds $(top_VIEWS)/trb_top.gds
+	cp $(top_FINAL).sdc $(top_VIEWS)/trb_top.sdc
 
-top-signoff: top-finish
+top-signoff: top-eco
 	signoff run signoff/trb_top.toml -D build=$(BUILD) -D slice=$(top_SLICE_VIEWS)
 
 top-clean:

@@ -11,7 +11,12 @@ set corner [string tolower $::env(TOP_CORNER)]
 set views  $::env(TOP_VIEWS)
 set design $::env(DESIGN_NAME)
 
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The corner's scaled extraction where the repair wrote one, else nominal
+set spef $::env(RESULTS_DIR)/6_eco_after.$corner.spef
+if {![file exists $spef]} {
+  set spef $::env(RESULTS_DIR)/6_final.spef
+}
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 # The level above adds the clock's source latency itself

@@ -1,0 +1,14 @@
+# Monywa-TRB top level: power and drop of the BIST run
+
+include = "signoff/trb_top.toml"
+
+# Design review R6: every engine runs its March test at once, each on one
+# macro at a time, and the whole is held against the power virus. The window
+# is the BIST run itself. Each slice draws what its own BIST run drew in the
+# same window (run r13).
+[power]
+workload = "+test=bist +seed=11"
+mode     = "mbist"
+from_ns  = "bist_window_start_ns"
+to_ns    = "bist_window_end_ns"
+macro_mw.trb_slice = 15.63
