@@ -56,6 +56,16 @@ KLayout jobs at about 40 CPU minutes each) was still running, and levels,
 goals, faults and record come after it. So the run has no verdict and no line
 in ``runs/signoff.csv``; drc on the top is not judged.
 
+A second whole run on a copy of the same results began at 16:15 and ended at
+19:29 as ``SIGNOFF FAIL`` (failed: record, on its stale pending row; open: drc, lvs, slack, clocks,
+electrical, levels; lock was not applicable, since the copy stood outside
+the project's folder). In drc, the kit's main deck, run flat on one thread, was
+stopped at the time-out after 11,604 s (KLayout exit -9, no report); the
+other decks (back end, front end, wells and five more) reported no marker,
+and the GDS matched the database. Its figures went to the copy's
+``runs/signoff.csv``, not the project's, since run r14 replaced the layout. The top-level power then was 28.12 mW without the
+slices.
+
 The 29 checks that reported: passed lock, size, design, bench, coverage,
 mutants, constrained, exceptions and sdc. placement, antenna, grid, equiv,
 parasitics, corners, gatesim, power, routing, macros, rtl and ir failed only

@@ -141,12 +141,33 @@ area. A dash means the run did not reach the stage that gives the figure.
      - not ended
      - -
      - antennas after detailed routing; derandomizer placement to fix
+   * - r13
+     - trb_slice
+     - repair round, sign-off
+     - -0.033
+     - -0.052
+     - +0.026
+     - 0
+     - 0
+     - -
+     - routed repair on fitted layer capacitance; clock-pin slew fixed
+   * - r14
+     - trb_top
+     - repair round, sign-off
+     - -0.805
+     - -16.37
+     - -0.201
+     - 0
+     - 0
+     - -
+     - derandomizer strip blocked, bank clocks on one leaf; hold on scan paths open
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
 ``r05_top_placed.rst``, ``r06_top_ir_early.rst``,
 ``r07_scan_placed.rst``, ``r08_formatter_pipeline.rst``, ``r09_slice_routed.rst``,
-``r10_top_routed.rst``, ``r11_slice_signoff.rst``, ``r12_top_signoff.rst``.
-In r09, r11 and r12, WNS, TNS and hold are the sign-off run's, on extracted
+``r10_top_routed.rst``, ``r11_slice_signoff.rst``, ``r12_top_signoff.rst``,
+``r13_slice_eco.rst``, ``r14_top_eco_signoff.rst``.
+In r09 and r11 to r14, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.

@@ -52,10 +52,10 @@ proc driver {net} {
   return [get_pins -quiet -of_objects $net -filter "direction == output"]
 }
 
-# A net traced back through buffers and inverters
+# A net traced back through buffers, inverters and delay cells (hold repair)
 proc source_net {net} {
   set pin [driver $net]
-  while {$pin ne "" && [regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+  while {$pin ne "" && [regexp {^sg13g2_(buf|inv|dly)} [get_property [get_cells -of_objects $pin] ref_name]]} {
     set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]]
     set pin [driver $net]
   }

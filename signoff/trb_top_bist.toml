@@ -11,4 +11,4 @@ workload = "+test=bist +seed=11"
 mode     = "mbist"
 from_ns  = "bist_window_start_ns"
 to_ns    = "bist_window_end_ns"
-macro_mw.trb_slice = 15.63
+macro_mw.trb_slice = 15.67

@@ -26,7 +26,8 @@ report_tns -digits 3
 
 # A register that the tree builder hangs on a trunk net sees the trunk's
 # slew. Such a clock pin moves to the nearest leaf buffer of its tree that
-# still has room under the fanout limit.
+# still has room under the fanout limit, within 100 um (run r14 moved one
+# 1 mm without that limit).
 proc eco_leaf_buffers {root} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -85,8 +86,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    puts "eco: no leaf with room for [get_full_name $pin]"
+  if {$best eq "" || $best_distance > 100000} {
+    puts "eco: no leaf with room near [get_full_name $pin]"
     continue
   }
   set leaf_net [[$best findITerm X] getNet]
