@@ -141,7 +141,7 @@ endef
 # 0.2 ns worse than the extraction. A second round (run r13) found no
 # global route for the repaired slice (GRT-0116, and RSZ-0074 in the
 # repair), so there is one.
-SLICE_ECO = ECO_ROUTE_TCL=flow/trb_slice/global_route.tcl ECO_CLOCK_SLEW=0.14 ECO_HOLD=0
+SLICE_ECO = ECO_ROUTE_TCL=flow/trb_slice/global_route.tcl ECO_CLOCK_SLEW=0.14 ECO_HOLD=0 ECO_MODE=repair
 $(eval $(call eco_round,slice,trb_slice,base,$(slice_RESULTS)/6_final.odb,eco,$(SLICE_ECO)))
 
 .PHONY: slice-eco
@@ -246,7 +246,7 @@ doc-picture: top-picture slice-picture
 # doc/top_routed.png and doc/slice_routed.png: the flow's own pictures of the
 # repaired layouts (report stage of ORFS), generated here and committed
 doc-routed-picture: top-eco
-	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/eco/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
+	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/eco2/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
 	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/eco/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
 
 # ==============================================================================

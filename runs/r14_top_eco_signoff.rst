@@ -159,5 +159,5 @@ mbist. The top takes each slice at its own BIST figure.
        26.7 mW; IR VDD 0.22%
      - 81.25 mW with each slice at 15.67 mW; IR 0.161%
 
-The top's power-virus figure is the whole run's (``runs/signoff.csv``). The BIST run stays below the power virus at both levels, as
+The top's power-virus figure is the whole run's. The BIST run stays below the power virus at both levels, as
 the review's fix intended (one macro at a time in each engine).

@@ -25,16 +25,16 @@ trb_top,bench_cycles,4560
 trb_top,bench_power_window_end_ns,36706.9
 trb_top,bench_power_window_start_ns,2930.2
 trb_top,bench_readout_beats_per_cycle,1
-trb_top,cell_area_um2,406513
+trb_top,cell_area_um2,412631
 trb_top,core_area_um2,8.20203e+06
 trb_top,die_area_um2,8.20203e+06
 trb_top,excepted_endpoints,630
 trb_top,exceptions,14
-trb_top,hold_slack_ns,-0.486278
+trb_top,hold_slack_ns,0.006669
 trb_top,max_delays_ns,8.695
 trb_top,period_ns,8.695
-trb_top,power_mw,112.706
-trb_top,setup_slack_ns,-0.805135
+trb_top,power_mw,112.796
+trb_top,setup_slack_ns,-0.78523
 trb_top,synth_cells,11754
 trb_top,timed_endpoints,22941
-trb_top,wire_length_um,1.85615e+06
+trb_top,wire_length_um,1.86284e+06

@@ -104,18 +104,23 @@ puts "eco: [llength $moved_pins] clock pins moved to leaf buffers"
 # Repair
 # ==============================================================================
 
-# The repair judges every net on its global route with the fitted layer
-# parasitics (LAYER_PARASITICS_FILE), since OpenROAD cannot estimate the
-# nets it changes while the others keep extracted values.
+# ECO_MODE repair judges every net on its global route with the fitted
+# layer parasitics (LAYER_PARASITICS_FILE), since OpenROAD cannot estimate
+# the nets it changes while the others keep extracted values. ECO_MODE hold
+# repairs hold alone on the extraction: its delay cells sit beside their
+# loads, so their new nets are short enough to go unestimated.
+set mode $::env(ECO_MODE)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(ECO_ROUTE_TCL)
-global_route
-estimate_parasitics -global_routing
-puts "eco: before repair, global-route estimates"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+if {$mode eq "repair"} {
+  global_route
+  estimate_parasitics -global_routing
+  puts "eco: before repair, global-route estimates"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
 
 # Cells that the repair leaves alone keep their place; new and resized ones
 # are legalized around them.
@@ -159,30 +164,43 @@ proc eco_legalize {before} {
   }
 }
 
-repair_design_helper
-global_route -start_incremental
-eco_legalize $before
-global_route -end_incremental
+if {$mode eq "repair"} {
+  repair_design_helper
+  global_route -start_incremental
+  eco_legalize $before
+  global_route -end_incremental
 
-estimate_parasitics -global_routing
-repair_timing_helper -setup
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
 
-# The estimates read hold up to 0.2 ns worse than the extraction, so hold
-# is repaired only where ECO_HOLD asks for it
-if {$::env(ECO_HOLD)} {
+  # The estimates read hold up to 0.2 ns worse than the extraction, so hold
+  # is repaired only where ECO_HOLD asks for it
+  if {$::env(ECO_HOLD)} {
+    repair_timing_helper -hold
+  }
+  global_route -start_incremental
+  eco_legalize $before
+  global_route -end_incremental
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  puts "eco: after repair, global-route estimates"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+} else {
   repair_timing_helper -hold
-}
-global_route -start_incremental
-eco_legalize $before
-global_route -end_incremental
-check_placement -verbose
+  eco_legalize $before
+  check_placement -verbose
+  puts "eco: after hold repair, extracted"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
 
-estimate_parasitics -global_routing
-puts "eco: after repair, global-route estimates"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+  # Guides for the nets routed again
+  global_route -allow_congestion
+}
 
 # A cell counts as changed when it is new, or its master, place or
 # orientation differs from the routed database's

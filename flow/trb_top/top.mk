@@ -114,14 +114,18 @@ top-finish: top-route
 # Repair on the routed database
 # ==============================================================================
 
-# As for the slice (Makefile, eco_round), with hold repaired too
-TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14 ECO_HOLD=1
-$(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO)))
-top_FINAL = $(top_eco_DIR)/6_final
+# As for the slice (Makefile, eco_round), with hold repaired too. The first
+# round left hold misses on scan-shift paths that the global-route estimate
+# had read as met (run r14), so a second round repairs hold alone on the
+# extraction.
+TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14
+$(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=repair))
+$(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
+top_FINAL = $(top_eco2_DIR)/6_final
 
 .PHONY: top-eco
 top-eco: top-finish
-	$(MAKE) --no-print-directory $(top_eco_DIR)/6_eco_after.slow.spef
+	$(MAKE) --no-print-directory $(top_eco2_DIR)/6_eco_after.slow.spef
 
 # GDS, LEF, netlist, SPEF and SDC of the repaired top, and one Liberty view
 # per corner, each written in a session of its own
