@@ -29,3 +29,9 @@ name           = ["clk_bx"]
 modes          = ["func", "mbist"]
 period_ns      = 24.95
 uncertainty_ns = [0.05, 0.749]
+
+# Outline: the slice at 52% utilization, 1,249 x 1,263 um at RTL freeze,
+# with 1.5% for pin and channel adjustments during closure
+[[goal]]
+figure = "die_area_um2"
+max    = 1600000

@@ -76,3 +76,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_readout_beats_per_cycle"
 min    = 1.0
+
+# Outline: the strip with its top column at 52% utilization and 40 um
+# channels, 6,147 x 1,334 um at RTL freeze, with 0.6% for closure
+[[goal]]
+figure = "die_area_um2"
+max    = 8250000
