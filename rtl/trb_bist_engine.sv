@@ -168,19 +168,18 @@ module trb_bist_engine
   // --------------------------------------------------------------------------
 
   // The read data comes from the registers at the macro pins, one cycle after
-  // the macro's output.
-  logic             check_access;
-  logic             check_data;
-  logic             check_expect_access;
-  logic             check_expect;
-  logic [WIDTH-1:0] macro_data;
+  // the macro's output. Each macro's word is compared on its own, so the
+  // macro select only gates the sticky flag and no wide multiplexer lies
+  // ahead of the compare.
+  logic              check_access;
+  logic              check_data;
+  logic              check_expect_access;
+  logic              check_expect;
+  logic [MACROS-1:0] mismatch;
 
   always_comb begin
-    macro_data = '0;
     for (int m = 0; m < MACROS; m++) begin
-      if (macro == SEL'(m)) begin
-        macro_data = read_data[WIDTH*m +: WIDTH];
-      end
+      mismatch[m] = read_data[WIDTH*m +: WIDTH] != {WIDTH{check_expect}};
     end
   end
 
@@ -196,10 +195,12 @@ module trb_bist_engine
       check_data          <= expect_value;
       check_expect_access <= check_access;
       check_expect        <= check_data;
-      if (state == IDLE & start) begin
-        fail <= '0;
-      end else if (check_expect_access & (macro_data != {WIDTH{check_expect}})) begin
-        fail[macro] <= 1'b1;
+      for (int m = 0; m < MACROS; m++) begin
+        if (state == IDLE & start) begin
+          fail[m] <= 1'b0;
+        end else if (check_expect_access & (macro == SEL'(m)) & mismatch[m]) begin
+          fail[m] <= 1'b1;
+        end
       end
     end
   end
