@@ -46,8 +46,21 @@ module trb_sram_1p (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // BIST enable idle cycles, judged once the reset has acted
-  bist_enable_idle: assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  // BIST enable idle cycles, judged once the reset has been seen low and
+  // released. A register that starts high in a gate-level run from a random
+  // state would otherwise arm the check before any reset has acted.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  bist_enable_idle: assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || !reset_seen)
     $changed(bist_en) |-> !(men | bist_men) && !$past(men | bist_men));
+
+`endif
 
 endmodule

@@ -69,8 +69,21 @@ module trb_sram_2p (
     .B_BIST_BM   ({32{1'b1}})
   );
 
-  // BIST enable idle cycles, judged once the core reset has acted
-  bist_enable_idle: assert property (@(posedge b_clk) disable iff (!rst_n || !$past(rst_n))
+  // BIST enable idle cycles, judged once the core reset has been seen low and
+  // released. A register that starts high in a gate-level run from a random
+  // state would otherwise arm the check before any reset has acted.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge b_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  bist_enable_idle: assert property (@(posedge b_clk) disable iff (!rst_n || !$past(rst_n) || !reset_seen)
     $changed(bist_en) |-> !(b_men | bist_men) && !$past(b_men | bist_men));
+
+`endif
 
 endmodule
