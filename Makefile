@@ -225,6 +225,7 @@ signoff: slice-views top-views
 	$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_ODB=$(SLICE_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory top-scan-sim top_SCAN_ODB=$(top_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory sram-assertion-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(FINAL_CHECKS) || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
 	exit $$status
@@ -253,11 +254,12 @@ doc-routed-picture: top-eco
 # Continuous integration
 # ==============================================================================
 
-# Bench, coverage and mutants at both levels, the slice through placement with its
+# Bench, coverage and mutants at both levels, the SRAM wrappers' assertion check,
+# the slice through placement with its
 # floorplan check (and the check refusing a rotated macro), and early
 # sign-off of the placed slice and of the top's synthesized netlist.
 .PHONY: ci ci-function ci-slice ci-top
-ci: ci-function ci-slice ci-top
+ci: ci-function sram-assertion-check ci-slice ci-top
 
 ci-function:
 	signoff run signoff/trb_slice.toml --only lock,design,bench,coverage,mutants
@@ -284,7 +286,7 @@ CHECK_SLICE_SPEF    ?= $(slice_RESULTS)/3_place_estimated.spef
 CHECK_PARASITICS    ?= estimated
 CHECK_WORK           = $(BUILD)/checks
 
-.PHONY: four-state flat-timing
+.PHONY: four-state flat-timing sram-assertion-check
 
 # Netlist and estimated parasitics of a placed level. The RC is the same at
 # every corner, so one SPEF serves both.
@@ -298,6 +300,11 @@ CHECK_WORK           = $(BUILD)/checks
 # Unknown control outputs after reset, and a copy without one reset that must fail
 four-state: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 	scripts/four_state.sh $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_WORK)/four_state
+
+# BIST enable assertion of both SRAM wrappers, quiet from a reset that reads
+# high at time 0 and firing on each violation planted after the reset
+sram-assertion-check:
+	tests/cases/sram_assertion.sh $(CHECK_WORK)/sram_assertion
 
 # Setup and hold of the flat block in every mode, one corner a session
 flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
