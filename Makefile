@@ -226,6 +226,7 @@ signoff: slice-views top-views
 	$(MAKE) --no-print-directory top-scan-sim top_SCAN_ODB=$(top_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory sram-assertion-check || status=1; \
+	$(MAKE) --no-print-directory cell-classes channel-widths || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(FINAL_CHECKS) || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
 	exit $$status
@@ -286,7 +287,7 @@ CHECK_SLICE_SPEF    ?= $(slice_RESULTS)/3_place_estimated.spef
 CHECK_PARASITICS    ?= estimated
 CHECK_WORK           = $(BUILD)/checks
 
-.PHONY: four-state flat-timing sram-assertion-check
+.PHONY: four-state flat-timing sram-assertion-check cell-classes channel-widths
 
 # Netlist and estimated parasitics of a placed level. The RC is the same at
 # every corner, so one SPEF serves both.
@@ -300,6 +301,27 @@ CHECK_WORK           = $(BUILD)/checks
 # Unknown control outputs after reset, and a copy without one reset that must fail
 four-state: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 	scripts/four_state.sh $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_WORK)/four_state
+
+# Cells by class with the utilization of each final level, and the top's
+# channel widths against the 40 um limit
+CLASSES_LAYOUTS ?= $(SLICE_FINAL).odb $(top_FINAL).odb
+
+cell-classes:
+	mkdir -p $(CHECK_WORK)/classes
+	status=0; \
+	for layout in $(CLASSES_LAYOUTS); do \
+	  name=$$(echo $$layout | sed 's|.*/results/$(PLATFORM)/||; s|/|_|g; s|\.odb$$||'); \
+	  CLASSES_LAYOUT=$$layout openroad -no_init -no_splash -exit scripts/cell_classes.tcl \
+	    > $(CHECK_WORK)/classes/$$name.txt 2>&1 || status=1; \
+	  echo "== $$name"; grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license" $(CHECK_WORK)/classes/$$name.txt; \
+	done; \
+	exit $$status
+
+channel-widths:
+	mkdir -p $(CHECK_WORK)/classes
+	CHANNELS_LAYOUT=$(top_FINAL).odb openroad -no_init -no_splash -exit scripts/channel_widths.tcl \
+	  > $(CHECK_WORK)/classes/channels.txt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|INFO|CHANNELS)" $(CHECK_WORK)/classes/channels.txt; exit $$status
 
 # BIST enable assertion of both SRAM wrappers, quiet from a reset that reads
 # high at time 0 and firing on each violation planted after the reset

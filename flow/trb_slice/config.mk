@@ -85,6 +85,12 @@ export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(SLICE_FLOW)/global_place.tcl
+
+# Neighbouring constant macro pins share a tie cell, and so do neighbouring
+# registers without a reset
+export SLICE_TIE_SPAN               = 40
+export TIE_TILE                     = 40
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/ties.tcl
 export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW)/place.tcl
 
 # ==============================================================================
@@ -101,6 +107,7 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # Liberty's fanout limit of 8 binds the tree too, at the leaves and the root
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8
 
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so timing is repaired in cts.tcl after

@@ -2,6 +2,8 @@
 # place.tcl    Setup repair on the legalized slice placement
 # ------------------------------------------------------------------------------
 
+source flow/lib/register_ties.tcl
+
 # The fanout repair before legalization builds its trees from the smallest
 # buffer, so setup is repaired here, on both corners, before the clock tree.
 estimate_parasitics -placement

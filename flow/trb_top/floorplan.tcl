@@ -23,9 +23,10 @@ lassign $::env(MACRO_PLACE_HALO) halo
 # ==============================================================================
 
 # Slice 0 abuts the top column, the others follow at the slice pitch. The gap
-# under them is the broadcast channel.
+# under them is the broadcast channel, rounded down to the row pitch because
+# a channel may be at most 40 um wide.
 set slices [fp_insts_of_master trb_slice]
-set south  [expr {ceil($::env(TOP_SOUTH) / 0.42) * 0.42}]
+set south  [expr {floor($::env(TOP_SOUTH) / 0.42) * 0.42}]
 set s 0
 foreach slice $slices {
   fp_place_macro $slice [expr {$column + $s * $pitch}] $south R0
