@@ -2,6 +2,8 @@
 # place.tcl    Setup repair on the legal top placement
 # ------------------------------------------------------------------------------
 
+source flow/lib/register_ties.tcl
+
 # Setup only: with ideal clocks, hold misses are not yet real and are repaired
 # after the clock tree.
 estimate_parasitics -placement
