@@ -170,7 +170,8 @@ slice-clocks: slice-cts
 # Routed views for the top: layout, LEF, netlist, parasitics, constraints,
 # Liberty written one corner a session from the repaired database with that
 # corner's scaled parasitics (nominal at typical), and the clock arrivals
-# that the top's tree balances against
+# that the top's tree balances against. The three corners' sessions run side
+# by side, since each measures its checks over the input transitions.
 # A view is replaced only when its content changes, so the top does not
 # rebuild from synthesis after every call.
 SLICE_VIEWS_NEW = $(slice_WORK)/views_new
@@ -180,10 +181,15 @@ slice-views: slice-eco
 	mkdir -p $(SLICE_VIEWS_NEW)/logs $(SLICE_VIEWS)
 	for corner in fast typ slow; do \
 	  spef=$(slice_eco_DIR)/6_eco_after.$$corner.spef; [ -f $$spef ] || spef=$(SLICE_FINAL).spef; \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_FINAL).odb ABSTRACT_SDC=$(SLICE_FINAL).sdc \
-	  ABSTRACT_SPEF=$$spef ABSTRACT_DIR=$(SLICE_VIEWS_NEW) \
-	  openroad -no_init -no_splash -exit flow/trb_slice/abstract.tcl \
-	    > $(SLICE_VIEWS_NEW)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	  ( ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_FINAL).odb ABSTRACT_SDC=$(SLICE_FINAL).sdc \
+	    ABSTRACT_SPEF=$$spef ABSTRACT_DIR=$(SLICE_VIEWS_NEW) \
+	    openroad -no_init -no_splash -exit flow/trb_slice/abstract.tcl \
+	      > $(SLICE_VIEWS_NEW)/logs/abstract_$$corner.log 2>&1; \
+	    echo $$? > $(SLICE_VIEWS_NEW)/logs/abstract_$$corner.status ) & \
+	done; wait
+	for corner in fast typ slow; do \
+	  [ "$$(cat $(SLICE_VIEWS_NEW)/logs/abstract_$$corner.status)" = 0 ] || \
+	    { echo "slice-views: the $$corner view failed"; exit 1; }; \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(SLICE_FINAL).odb CLOCK_SDC=$(SLICE_FINAL).sdc \
 	  CLOCK_SPEF=$(SLICE_FINAL).spef CLOCK_REPORT=$(SLICE_VIEWS_NEW)/trb_slice_clocks.txt \
 	  openroad -no_init -no_splash -exit flow/trb_slice/clock_report.tcl \
@@ -227,11 +233,16 @@ signoff: slice-views top-views
 	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory sram-assertion-check || status=1; \
 	$(MAKE) --no-print-directory cell-classes channel-widths || status=1; \
-	$(MAKE) --no-print-directory flat-timing $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory flat-timing $(FLAT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory boundary-compare || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
 	exit $$status
 
 FINAL_CHECKS = CHECK_TOP_NETLIST=$(top_FINAL).v CHECK_SLICE_NETLIST=$(SLICE_FINAL).v \
+  CHECK_TOP_SPEF=$(top_FINAL).spef CHECK_SLICE_SPEF=$(SLICE_FINAL).spef CHECK_PARASITICS=extracted
+
+# Timing reads the extraction's netlist, which keeps the antenna diodes
+FLAT_CHECKS = CHECK_TOP_NETLIST=$(top_FINAL)_diodes.v CHECK_SLICE_NETLIST=$(SLICE_FINAL)_diodes.v \
   CHECK_TOP_SPEF=$(top_FINAL).spef CHECK_SLICE_SPEF=$(SLICE_FINAL).spef CHECK_PARASITICS=extracted
 
 # ==============================================================================
@@ -298,6 +309,11 @@ CHECK_WORK           = $(BUILD)/checks
 	  "write_verilog $*/3_place.v" > $*/3_place_views.tcl
 	openroad -no_init -no_splash -exit $*/3_place_views.tcl > $*/3_place_views.log 2>&1
 
+# Netlist of a final database with the antenna diodes that its extraction names
+%/6_final_diodes.v: %/6_final.odb
+	NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_init -no_splash -exit scripts/final_netlist.tcl \
+	  > $*/6_final_diodes.log 2>&1
+
 # Unknown control outputs after reset, and a copy without one reset that must fail
 four-state: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 	scripts/four_state.sh $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_WORK)/four_state
@@ -340,6 +356,42 @@ flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF) $(CHE
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	      > $(CHECK_WORK)/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
 	    grep -E "^(mode|FLAT)|^Error" $(CHECK_WORK)/flat_timing/$$mode.$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# ==============================================================================
+# Slice timing views against the flat block
+# ==============================================================================
+
+# Worst slack through each group of slice ports (by name prefix), with the
+# slice's timing views and flat with its netlist, on the repaired levels'
+# scaled extractions, setup and hold at both sign-off corners in every mode.
+# The flat view runs first in its own session and the hierarchical one
+# compares. Fails when a group differs by more than COMPARE_LIMIT ns or
+# cannot be timed. COMPARE_VIEWS names another set of views.
+COMPARE_VIEWS ?= $(SLICE_VIEWS)
+COMPARE_LIMIT ?= 0.050
+COMPARE_WORK   = $(CHECK_WORK)/boundary_compare
+
+.PHONY: boundary-compare
+boundary-compare: $(top_FINAL)_diodes.v $(SLICE_FINAL)_diodes.v
+	mkdir -p $(COMPARE_WORK)
+	status=0; \
+	for mode in func shift mbist; do \
+	  for corner in slow fast; do \
+	    rm -f $(COMPARE_WORK)/flat.$$mode.$$corner.txt; \
+	    for view in flat hier; do \
+	      COMPARE_VIEW=$$view COMPARE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_LIMIT=$(COMPARE_LIMIT) \
+	      COMPARE_TOP_NETLIST=$(top_FINAL)_diodes.v COMPARE_SLICE_NETLIST=$(SLICE_FINAL)_diodes.v \
+	      COMPARE_TOP_SPEF=$(top_eco2_DIR)/6_eco_after.$$corner.spef \
+	      COMPARE_SLICE_SPEF=$(slice_eco_DIR)/6_eco_after.$$corner.spef \
+	      COMPARE_SLICE_LIB=$(COMPARE_VIEWS)/trb_slice_$$corner.lib \
+	      COMPARE_FLAT=$(COMPARE_WORK)/flat.$$mode.$$corner.txt \
+	      sta -no_init -no_splash -exit scripts/boundary_compare.tcl \
+	        > $(COMPARE_WORK)/$$view.$$mode.$$corner.log 2>&1 || status=1; \
+	      grep -E "^COMPARE" $(COMPARE_WORK)/$$view.$$mode.$$corner.log; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status

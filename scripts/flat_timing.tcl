@@ -13,13 +13,15 @@ set slices     {u_slice0 u_slice1 u_slice2 u_slice3}
 # Libraries and netlists
 # ==============================================================================
 
-# The macros' fast corner is -55 C
+# The macros' fast corner is -55 C. The cells' Liberty is the flow's
+# platform copy, which built both levels and wrote the slice's views; the
+# kit's own is a later revision with other pin capacitances and delays.
 switch $corner {
   slow    { set cells slow_1p08V_125C; set macro slow_1p08V_125C }
   fast    { set cells fast_1p32V_m40C; set macro fast_1p32V_m55C }
   default { error "unknown corner $corner" }
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$macro.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro.lib
 
@@ -51,7 +53,23 @@ if {$clocks eq "propagated"} {
 puts "mode $mode, corner $corner, $parasitics parasitics, $clocks clocks"
 puts "  top    $::env(FLAT_TOP_NETLIST)  $::env(FLAT_TOP_SPEF)"
 puts "  slice  $::env(FLAT_SLICE_NETLIST)  $::env(FLAT_SLICE_SPEF) (-path [join $slices ,])"
+
+# Unconnected outputs count as unannotated. A net that the SPEF names with a
+# pin the netlist lacks is dropped whole and shows as partially annotated.
+# ORFS's 6_final.v leaves out the antenna diodes, and with it the clock nets
+# into the slices lost their wires.
+sta::redirect_string_begin
 report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "FLAT $mode $corner FAIL  parasitic annotation not reported"
+  exit 1
+}
+if {$partial > 0} {
+  puts "FLAT $mode $corner FAIL  $partial drivers partially annotated, the netlist does not match the SPEF"
+  exit 1
+}
 
 # ==============================================================================
 # Slack per clock
