@@ -77,6 +77,18 @@ modes     = ["shift"]
 input_ns  = [0.5, 12.0]
 output_ns = [0.0, 12.0]
 
+# Stuck read bits and March checks at the macro pins, which the main bench may
+# not reach. The probes are bound into the macro models.
+[[extra_bench]]
+top       = "trb_tb"
+files     = ["rtl/trb_accept_fifo.sv", "rtl/trb_accept_path.sv", "rtl/trb_axi_regs.sv", "rtl/trb_bist_ctrl.sv",
+             "rtl/trb_broadcast.sv", "rtl/trb_builder.sv", "rtl/trb_busy_ctrl.sv", "rtl/trb_derandomizer.sv",
+             "rtl/trb_event_side.sv", "rtl/trb_readout.sv", "rtl/trb_reset_ctrl.sv", "rtl/trb_rule_check.sv",
+             "rtl/trb_sram_1p.sv", "rtl/trb_sync.sv", "rtl/trb_top.sv", "model/trb_model.sv", "tb/trb_tb.sv",
+             "tests/trb_macro_probe.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=bist_fault +seed=13", "+test=bist_fault +seed=14 +bist_fault=5:17:0"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

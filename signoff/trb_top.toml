@@ -50,6 +50,14 @@ lib.slow    = "$slice/trb_slice_slow.lib"
 lib.typical = "$slice/trb_slice_typ.lib"
 lib.fast    = "$slice/trb_slice_fast.lib"
 
+# Stuck read bits and March checks at the macro pins, which the main bench may
+# not reach. The probes are bound into the macro models.
+[[extra_bench]]
+top       = "trb_tb"
+files     = ["model/trb_model.sv", "tb/trb_tb.sv", "tests/trb_macro_probe.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=bist_fault +seed=13", "+test=bist_fault +seed=14 +bist_fault=19:40:1"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -28,7 +28,12 @@ module trb_tb;
   localparam logic [11:0] REG_BIST_FAIL   = 12'h030;
 
   // March C- on four macros in turn, one operation a cycle at most
-  localparam longint      BIST_MIN_CYCLES = 4 * 10 * 512;
+  localparam int          MARCH_OPS       = 10 * 512;
+  localparam longint      BIST_MIN_CYCLES = 4 * MARCH_OPS;
+
+  // Macros in BIST_FAIL order: four slices of four, two algorithm macros, two banks
+  localparam int          MACROS          = 20;
+  localparam int          DUAL_MACROS     = 18;
 
   localparam logic [31:0] CTRL_RUN   = 32'h1;
   localparam logic [31:0] CTRL_BIST  = 32'h2;
@@ -197,6 +202,22 @@ module trb_tb;
   // AXI
   bit          write_outstanding = 1'b0;
   bit          read_outstanding  = 1'b0;
+
+  // Macro probes, which another bench binds into the macro models
+  bit          probes_on            = 1'b0;
+  int          probe_found [MACROS] = '{default: 0};
+  int          probe_stray          = 0;
+  int          march_done  [MACROS] = '{default: 0};
+  int          march_wrong [MACROS] = '{default: 0};
+  bit          march_open  [MACROS] = '{default: 1'b0};
+  string       march_note  [MACROS];
+  longint      macro_reads [MACROS] = '{default: 0};
+
+  // Stuck read bits, held while fault_armed is set, taken at fault_change
+  event        fault_change;
+  bit          fault_armed          = 1'b0;
+  int          fault_bit   [MACROS] = '{default: -1};
+  bit          fault_value [MACROS] = '{default: 1'b0};
 
   // ==========================================================================
   // Random numbers and reporting
@@ -776,19 +797,34 @@ module trb_tb;
     if (!trg_busy) error("trg_busy low after reset with RUN_EN = 0");
     if (ro_valid) error("ro_valid high after reset");
     check_defaults("default after reset");
+    check_probes();
   endtask
+
+  // With probes, every macro carries exactly one, named after its place in BIST_FAIL
+  function automatic void check_probes();
+    probes_on = probe_stray != 0;
+    foreach (probe_found[m]) if (probe_found[m] != 0) probes_on = 1'b1;
+    if (!probes_on) begin
+      if (test_name == "bist_fault") error("no macro probes, which this test needs bound into the macro models");
+      return;
+    end
+    if (probe_stray != 0) error($sformatf("%0d macro probes could not tell their macro from its path", probe_stray));
+    foreach (probe_found[m]) begin
+      if (probe_found[m] != 1) error($sformatf("BIST_FAIL bit %0d: %0d macro probes, expected 1", m, probe_found[m]));
+    end
+  endfunction
 
   task automatic status_read(output logic [31:0] status);
     reg_read(REG_STATUS, status);
   endtask
 
   // BIST from start to done; returns the crossing of the last poll that saw it running
-  task automatic bist_run(output longint running_seen, output bit completed);
+  task automatic bist_run(output longint running_seen, output bit completed, input logic [19:0] fail_expected = '0);
     longint started;
     started = core_cycle;
     reg_write(REG_CTRL, CTRL_BIST);
     model.bist_begin();
-    bist_wait(running_seen, completed);
+    bist_wait(running_seen, completed, fail_expected);
     // March C- is 10 operations a word, at most one a cycle, four macros in turn
     if (completed && core_cycle - started < BIST_MIN_CYCLES) begin
       error($sformatf("BIST done after %0d core cycles, March C- on four macros needs at least %0d",
@@ -796,12 +832,16 @@ module trb_tb;
     end
   endtask
 
-  task automatic bist_wait(output longint running_seen, output bit completed);
+  task automatic bist_wait(output longint running_seen, output bit completed, input logic [19:0] fail_expected = '0);
     logic [31:0] value;
     int          polls;
+    int          done_before  [MACROS];
+    int          wrong_before [MACROS];
     completed    = 1'b0;
     running_seen = crossing;
     polls        = 0;
+    done_before  = march_done;
+    wrong_before = march_wrong;
     forever begin
       status_read(value);
       if (value[5]) begin
@@ -819,9 +859,81 @@ module trb_tb;
       wait_cycles(32);
     end
     completed = 1'b1;
-    if (value[4]) error("BIST reports a failing macro");
-    reg_expect(REG_BIST_FAIL, 32'd0, "BIST_FAIL after a clean run");
+    if (fail_expected == '0) begin
+      if (value[4]) error("BIST reports a failing macro");
+      reg_expect(REG_BIST_FAIL, 32'd0, "BIST_FAIL after a clean run");
+    end else begin
+      if (!value[4]) error("BIST reports no failing macro with stuck read bits");
+      reg_expect(REG_BIST_FAIL, {12'd0, fail_expected}, "BIST_FAIL after a run with stuck read bits");
+    end
     reg_expect(REG_CTRL, 32'd0, "CTRL after BIST");
+
+    // each macro saw one whole March C- at its own BIST port
+    foreach (march_done[m]) begin
+      if (!probes_on) break;
+      if (march_wrong[m] != wrong_before[m]) begin
+        error($sformatf("BIST_FAIL bit %0d: %s", m, march_note[m]));
+      end else if (march_done[m] != done_before[m] + 1) begin
+        error($sformatf("BIST_FAIL bit %0d: %0d whole March C- runs at the macro in one BIST, expected 1", m,
+                        march_done[m] - done_before[m]));
+      end
+    end
+  endtask
+
+  // Stuck read bits at the macros that +bist_fault=MACRO:BIT:VALUE[,...] names,
+  // else one in each engine, with the slices on four different lanes. BIST must
+  // flag exactly those macros.
+  task automatic bist_fault_run();
+    string       text;
+    string       item;
+    int          macro;
+    int          position;
+    int          value;
+    int          start;
+    int          shift;
+    logic [19:0] expected;
+    longint      running_seen;
+    bit          completed;
+    fault_bit = '{default: -1};
+    if ($value$plusargs("bist_fault=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text[i] == ",") begin
+          item = text.substr(start, i - 1);
+          start = i + 1;
+          if ($sscanf(item, "%d:%d:%d", macro, position, value) != 3 || macro < 0 || macro >= MACROS ||
+              position < 0 || position >= ((macro < DUAL_MACROS) ? 32 : 64) || value < 0 || value > 1) begin
+            error($sformatf("+bist_fault entry '%s' is not MACRO:BIT:VALUE within the macros", item));
+            return;
+          end
+          fault_bit[macro]   = position;
+          fault_value[macro] = value[0];
+        end
+      end
+    end else begin
+      shift = random_range(0, 3);
+      for (int s = 0; s < 4; s++) begin
+        macro              = 4 * s + (s + shift) % 4;
+        fault_bit[macro]   = random_range(0, 31);
+        fault_value[macro] = chance(50);
+      end
+      macro              = random_range(16, 19);
+      fault_bit[macro]   = random_range(0, (macro < DUAL_MACROS) ? 31 : 63);
+      fault_value[macro] = chance(50);
+    end
+
+    expected = '0;
+    foreach (fault_bit[m]) begin
+      if (fault_bit[m] >= 0) begin
+        expected[m] = 1'b1;
+        note($sformatf("macro %0d read bit %0d stuck at %0d", m, fault_bit[m], fault_value[m]));
+      end
+    end
+    fault_armed = 1'b1;
+    -> fault_change;
+    bist_run(running_seen, completed, expected);
+    fault_armed = 1'b0;
+    -> fault_change;
   endtask
 
   // Traffic until count more accepts are numbered
@@ -1624,12 +1736,33 @@ module trb_tb;
     if (met == 0) error("no BIST start met an accept sampled before trg_busy rose");
   endtask
 
+  // The first accepts after BIST read crossings the test overwrote, so they
+  // are lost and no reader touches the buffer for them
+  task automatic bist_lost_phase(input longint running_seen);
+    int     lost_before;
+    longint reads_before [MACROS];
+    start_run();
+    model.bist_end(running_seen - 2, busy_fall_crossing + 2);
+    lost_before  = model.lost_done;
+    reads_before = macro_reads;
+    traffic      = TRAFFIC_LIST;
+    accept_list.push_back(crossing + 2);
+    accept_list.push_back(crossing + 30);
+    wait_crossings(35);
+    wait_idle(20);
+    if (model.lost_done != lost_before + 2) error("accepts right after BIST not marked DATA_LOST");
+    for (int m = 0; m < DUAL_MACROS; m++) begin
+      if (macro_reads[m] != reads_before[m])
+        error($sformatf("BIST_FAIL bit %0d: %0d reads of the latency buffer for lost windows", m,
+                        macro_reads[m] - reads_before[m]));
+    end
+  endtask
+
   // BIST between two bursts of traffic
   task automatic run_bist();
     logic [31:0] value;
     longint      running_seen;
     bit          completed;
-    int          lost_before;
     data_mode     = DATA_FULL;
     configure(WINDOW, random_range(8, 30));
     start_run();
@@ -1659,16 +1792,7 @@ module trb_tb;
     if (value[5]) error("STATUS rejected bit not cleared by an accepted start");
     if (!value[3]) error("STATUS done low after BIST");
 
-    // the first accept after BIST reads crossings the test overwrote
-    start_run();
-    model.bist_end(running_seen - 2, busy_fall_crossing + 2);
-    lost_before = model.lost_done;
-    traffic     = TRAFFIC_LIST;
-    accept_list.push_back(crossing + 2);
-    accept_list.push_back(crossing + 30);
-    wait_crossings(35);
-    wait_idle(20);
-    if (model.lost_done != lost_before + 2) error("accepts right after BIST not marked DATA_LOST");
+    bist_lost_phase(running_seen);
 
     // a start with RUN_EN = 0 and events held is rejected
     ready_percent = 0;
@@ -1693,6 +1817,29 @@ module trb_tb;
     wait_crossings(40);
     traffic = TRAFFIC_LEGAL;
     traffic_for(6, 800);
+    wait_idle(30);
+    check_counts(1'b0);
+  endtask
+
+  // Stuck read bits, a clean run, lost windows, then traffic
+  task automatic run_bist_fault();
+    logic [31:0] value;
+    longint      running_seen;
+    bit          completed;
+    configure(WINDOW, 32'd500);
+    bist_fault_run();
+    bist_run(running_seen, completed);
+    status_read(value);
+    if (!value[3] || value[4] || value[5]) error($sformatf("STATUS %08h after a clean BIST", value));
+    bist_lost_phase(running_seen);
+
+    // fresh crossings
+    set_run(1'b0);
+    configure(WINDOW, random_range(8, 30));
+    start_run();
+    wait_crossings(40);
+    traffic = TRAFFIC_LEGAL;
+    traffic_for(4, 800);
     wait_idle(30);
     check_counts(1'b0);
   endtask
@@ -1762,6 +1909,7 @@ module trb_tb;
       "reset_all":    run_reset_all();
       "axi":          run_axi();
       "bist":         run_bist();
+      "bist_fault":   run_bist_fault();
       "workload":     run_workload();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
