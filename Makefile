@@ -118,41 +118,52 @@ ECO_CAP_FACTORS = slow 1.12 fast 0.88
 
 # $(1) level prefix, $(2) design, $(3) variant read, $(4) its file that the
 # round waits for, $(5) variant written, $(6) repair settings
+# Each step copies flow/ into the variant's objects folder and its sessions
+# read the copy, so that an edit in the repository cannot reach a running
+# session. Script paths flow/... in the settings are turned to the copy.
 define eco_round
-$(1)_$(5)_DIR = $$($(1)_WORK)/results/$(PLATFORM)/$(2)/$(5)
+$(1)_$(5)_DIR  = $$($(1)_WORK)/results/$(PLATFORM)/$(2)/$(5)
+$(1)_$(5)_FLOW = $$($(1)_WORK)/objects/$(PLATFORM)/$(2)/$(5)/flow
+$(1)_$(5)_COPY = rm -rf $$($(1)_$(5)_FLOW) && mkdir -p $$(dir $$($(1)_$(5)_FLOW)) && cp -r flow $$($(1)_$(5)_FLOW)
 $(1)_$(5)_ORFS = $$($(1)_ORFS) FLOW_VARIANT=$(5) ECO_RCX_RULES=$(KIT_RCX_RULES) \
-  'ECO_CAP_FACTORS=$(ECO_CAP_FACTORS)' LAYER_PARASITICS_FILE=flow/$(2)/layer_rc.tcl
+  'ECO_CAP_FACTORS=$(ECO_CAP_FACTORS)' LAYER_PARASITICS_FILE=$$($(1)_$(5)_FLOW)/$(2)/layer_rc.tcl \
+  FASTROUTE_TCL=$$($(1)_$(5)_FLOW)/lib/fastroute.tcl
 
 $$($(1)_$(5)_DIR)/6_1_fill.odb: $(4) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(2)/layer_rc.tcl
 	mkdir -p $$($(1)_$(5)_DIR)
-	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_0_extract \
+	$$($(1)_$(5)_COPY)
+	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=$$($(1)_$(5)_FLOW)/lib/extract.tcl RUN_LOG_NAME_STEM=6_0_extract \
 	  EXTRACT_DB=../$(3)/6_final.odb EXTRACT_SDC=../$(3)/6_final.sdc EXTRACT_SPEF=$$($(1)_$(5)_DIR)/6_eco_before
-	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_FROM=$(3) ECO_SPEF=$$($(1)_$(5)_DIR)/6_eco_before $(6)
+	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=$$($(1)_$(5)_FLOW)/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_FROM=$(3) ECO_SPEF=$$($(1)_$(5)_DIR)/6_eco_before $$(subst =flow/,=$$($(1)_$(5)_FLOW)/,$(6))
 	cp $$($(1)_$(5)_DIR)/6_1_fill.sdc $$($(1)_$(5)_DIR)/6_final.sdc
 
 $$($(1)_$(5)_DIR)/6_eco_after.slow.spef: $$($(1)_$(5)_DIR)/6_1_fill.odb
 	$$($(1)_ORFS) FLOW_VARIANT=$(5) RCX_RULES=$(KIT_RCX_RULES) do-6_report do-gds $$($(1)_GDS_EMPTY)
-	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_3_extract \
+	$$($(1)_$(5)_COPY)
+	$$($(1)_$(5)_ORFS) run RUN_SCRIPT=$$($(1)_$(5)_FLOW)/lib/extract.tcl RUN_LOG_NAME_STEM=6_3_extract \
 	  EXTRACT_DB=6_final.odb EXTRACT_SDC=6_final.sdc EXTRACT_SPEF=$$($(1)_$(5)_DIR)/6_eco_after
 endef
 
-# Hold is left to the flow in the slice, since the estimates read it up to
-# 0.2 ns worse than the extraction. A second round (run r13) found no
-# global route for the repaired slice (GRT-0116, and RSZ-0074 in the
-# repair), so there is one.
-SLICE_ECO = ECO_ROUTE_TCL=flow/trb_slice/global_route.tcl ECO_CLOCK_SLEW=0.14 ECO_HOLD=0 ECO_MODE=repair
-$(eval $(call eco_round,slice,trb_slice,base,$(slice_RESULTS)/6_final.odb,eco,$(SLICE_ECO)))
+# The first round repairs setup, slew and capacitance on the estimates and
+# leaves hold to the flow, since the estimates read hold up to 0.2 ns worse
+# than the extraction. The second repeats it for what the extraction still
+# shows (run r16: two pins over capacitance, one clock pin over slew), and
+# the third repairs hold alone on the extraction.
+SLICE_ECO = ECO_ROUTE_TCL=flow/trb_slice/global_route.tcl ECO_CLOCK_SLEW=0.14
+$(eval $(call eco_round,slice,trb_slice,base,$(slice_RESULTS)/6_final.odb,eco,$(SLICE_ECO) ECO_HOLD=0 ECO_MODE=repair))
+$(eval $(call eco_round,slice,trb_slice,eco,$(slice_eco_DIR)/6_eco_after.slow.spef,eco2,$(SLICE_ECO) ECO_HOLD=0 ECO_MODE=repair))
+$(eval $(call eco_round,slice,trb_slice,eco2,$(slice_eco2_DIR)/6_eco_after.slow.spef,eco3,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
 
 .PHONY: slice-eco
 slice-eco: slice-finish
-	$(MAKE) --no-print-directory $(slice_eco_DIR)/6_eco_after.slow.spef
+	$(MAKE) --no-print-directory $(slice_eco3_DIR)/6_eco_after.slow.spef
 
 # ==============================================================================
 # Slice clock tree and hand-off views
 # ==============================================================================
 
-SLICE_FINAL = $(slice_eco_DIR)/6_final
+SLICE_FINAL = $(slice_eco3_DIR)/6_final
 SLICE_VIEWS = $(slice_WORK)/views
 
 .PHONY: slice-clocks slice-views
@@ -180,7 +191,7 @@ slice-views: slice-eco
 	rm -rf $(SLICE_VIEWS_NEW)
 	mkdir -p $(SLICE_VIEWS_NEW)/logs $(SLICE_VIEWS)
 	for corner in fast typ slow; do \
-	  spef=$(slice_eco_DIR)/6_eco_after.$$corner.spef; [ -f $$spef ] || spef=$(SLICE_FINAL).spef; \
+	  spef=$(slice_eco3_DIR)/6_eco_after.$$corner.spef; [ -f $$spef ] || spef=$(SLICE_FINAL).spef; \
 	  ( ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_FINAL).odb ABSTRACT_SDC=$(SLICE_FINAL).sdc \
 	    ABSTRACT_SPEF=$$spef ABSTRACT_DIR=$(SLICE_VIEWS_NEW) \
 	    openroad -no_init -no_splash -exit flow/trb_slice/abstract.tcl \
@@ -260,7 +271,7 @@ doc-picture: top-picture slice-picture
 # repaired layouts (report stage of ORFS), generated here and committed
 doc-routed-picture: top-eco
 	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/eco2/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
-	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/eco/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
+	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/eco3/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
 
 # ==============================================================================
 # Continuous integration
@@ -385,7 +396,7 @@ boundary-compare: $(top_FINAL)_diodes.v $(SLICE_FINAL)_diodes.v
 	      COMPARE_VIEW=$$view COMPARE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_LIMIT=$(COMPARE_LIMIT) \
 	      COMPARE_TOP_NETLIST=$(top_FINAL)_diodes.v COMPARE_SLICE_NETLIST=$(SLICE_FINAL)_diodes.v \
 	      COMPARE_TOP_SPEF=$(top_eco2_DIR)/6_eco_after.$$corner.spef \
-	      COMPARE_SLICE_SPEF=$(slice_eco_DIR)/6_eco_after.$$corner.spef \
+	      COMPARE_SLICE_SPEF=$(slice_eco3_DIR)/6_eco_after.$$corner.spef \
 	      COMPARE_SLICE_LIB=$(COMPARE_VIEWS)/trb_slice_$$corner.lib \
 	      COMPARE_FLAT=$(COMPARE_WORK)/flat.$$mode.$$corner.txt \
 	      sta -no_init -no_splash -exit scripts/boundary_compare.tcl \

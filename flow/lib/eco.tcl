@@ -64,7 +64,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set driver [$output getInst]
+
+  # A pin on a leaf stays there, and a leaf weaker than sg13g2_buf_8 is
+  # upsized to it
   if {[string match "clkbuf_leaf_*" [$driver getName]]} {
+    set master [[$driver getMaster] getName]
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      lappend touched $net
+      puts "eco: [$driver getName] from $master to sg13g2_buf_8 for [get_full_name $pin]"
+    }
     continue
   }
   if {![regexp {^clkbuf_[0-9_]+_(.*)$} [$driver getName] -> root]} {
@@ -113,8 +122,125 @@ set mode $::env(ECO_MODE)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(ECO_ROUTE_TCL)
+
+# ==============================================================================
+# Antenna diodes
+# ==============================================================================
+
+# A diode sits beside the gate that it protects. When a repair splits a net,
+# a diode can stay on the driver's side up to 1 mm from every other pin, and
+# the routed branch to it loads the driver (0.24 pF on a buf_1 and -0.76 ns
+# in a second slice round). Such diodes are removed and their nets routed
+# again, and the antenna rounds after routing insert what is still needed.
+proc eco_remove_stranded_diodes {nets} {
+  set reach [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set changed {}
+  foreach net $nets {
+    set diodes {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $inst
+      } else {
+        lappend others $inst
+      }
+    }
+    foreach diode $diodes {
+      lassign [$diode getLocation] x y
+      set nearest 1e30
+      foreach inst $others {
+        lassign [$inst getLocation] ox oy
+        set nearest [expr {min($nearest, abs($ox - $x) + abs($oy - $y))}]
+      }
+      if {$nearest > $reach} {
+        puts "eco: [$diode getName] removed from [$net getName]"
+        odb::dbInst_destroy $diode
+        lappend changed $net
+      }
+    }
+  }
+
+  # The antenna repair crashed in RepairAntennas::setDiodeLoc once diodes
+  # had been removed, so the others are numbered again without gaps
+  if {[llength $changed]} {
+    set numbers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+        lappend numbers [list $number $inst]
+      }
+    }
+    set diodes {}
+    foreach pair [lsort -integer -index 0 $numbers] {
+      lappend diodes [lindex $pair 1]
+    }
+    set i 0
+    foreach diode $diodes {
+      $diode rename eco_diode_$i
+      incr i
+    }
+    set i 0
+    foreach diode $diodes {
+      $diode rename ANTENNA_$i
+      incr i
+    }
+  }
+  lsort -unique $changed
+}
+
+set diode_nets [eco_remove_stranded_diodes [$block getNets]]
+
+# ==============================================================================
+# Guides of the routed database
+# ==============================================================================
+
+# The global router leaves a net with wires to the guides that the database
+# holds for it, and an earlier round may have left guides that miss a pin
+# (run r13: RSZ-0074 on net4823, whose load fanout4823 the first round had
+# resized and moved). Such a net, or one without guides, is routed again.
+set stale {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set guides [$net getGuides]
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set reached 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin]
+          && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      lappend stale $net
+      break
+    }
+  }
+}
+puts "eco: [llength $stale] nets with guides that miss a pin"
+set stale [lsort -unique [concat $stale $diode_nets]]
+foreach net $stale {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -allow_congestion
+
+# The router reads the other nets' guides only after a pass that routed no
+# net, so the nets just routed sit out a second pass as special nets.
+foreach net $stale {
+  $net setSpecial
+}
+global_route -allow_congestion
+foreach net $stale {
+  $net clearSpecial
+}
+
 if {$mode eq "repair"} {
-  global_route
   estimate_parasitics -global_routing
   puts "eco: before repair, global-route estimates"
   report_worst_slack -max -digits 3
@@ -197,9 +323,6 @@ if {$mode eq "repair"} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-
-  # Guides for the nets routed again
-  global_route -allow_congestion
 }
 
 # A cell counts as changed when it is new, or its master, place or
@@ -217,8 +340,10 @@ puts "eco: [llength $changed] cells added, resized or moved"
 # Routing
 # ==============================================================================
 
-# Every net on a changed cell or with other pins than before, and both clock
-# nets of a moved pin, is routed again from scratch
+# Every net on a changed cell or with other pins than before, both clock
+# nets of a moved pin and the nets with stale guides are routed again from
+# scratch
+set touched [concat $touched $stale]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -237,6 +362,7 @@ foreach inst $changed {
   }
 }
 set touched [lsort -unique $touched]
+eco_remove_stranded_diodes $touched
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -244,6 +370,14 @@ foreach net $touched {
   }
 }
 puts "eco: [llength $touched] nets routed again"
+
+# Fresh guides for the nets without wires, which the detailed router follows
+# and the next round's estimates read. The repair's estimates follow this
+# pass and warn for every net that it does not route (EST-0350), so the
+# warning is held off while it runs.
+suppress_message EST 350
+global_route -allow_congestion
+unsuppress_message EST 350
 
 # The router keeps the wires of every other net
 global_connect
