@@ -86,9 +86,11 @@ export TIE_TILE                = 40
 # Clock tree
 # ==============================================================================
 
-# Liberty's fanout limit of 8 binds the leaves. The SRAM clock pins leave the
-# macro tree (cts_macros.tcl), so the slices alone are balanced against the
-# registers by their views' insertion delay.
+# The trunks to the slices and to the column's own trees are laid out by
+# clock_trunk.tcl, sourced from cts_macros.tcl, which also sets CTS_ARGS so
+# that the tree builder works on the column's nets alone and leaves the
+# trunks as they are. The settings below go into those arguments. Liberty's
+# fanout limit of 8 binds the leaves.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 200
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
@@ -107,6 +109,11 @@ export TOP_SDC                = $(SDC_FILE)
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+
+# The clock trunks run along the south channel with the broadcast, and the
+# global router needs more than its default 30 rounds to clear the last
+# overflow, at the foot of the gap between slices 1 and 2.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # Antennas are repaired on the global route with a ratio margin
 # (antennas.tcl), and again after detailed routing: with filler placed

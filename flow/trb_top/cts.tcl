@@ -1,109 +1,8 @@
 # ------------------------------------------------------------------------------
-# cts.tcl    SRAM clocks, port budgets and repair after the tree
+# cts.tcl    Leaves, SRAM clocks, delay lines and repair after the tree
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-
-# ==============================================================================
-# SRAM clock pins on the tree
-# ==============================================================================
-
-# Buffers of the tree below a clock net whose outputs reach registers or
-# clock gates, as {x y buffer} in dbu. Clock gates end the walk.
-proc top_leaf_buffers {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-        set leaf 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$leaf && $driver ne "NULL"} {
-      set box [[$driver getInst] getBBox]
-      lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}] [$driver getInst]]
-    }
-  }
-  return $leaves
-}
-
-# Each SRAM gets a buffer of its own beside the leaf buffer nearest its clock
-# pins, on the net that feeds that leaf, so it sits at the leaves' level and
-# shares the leaf's wire. A buffer at the pins would hang a new wire on the
-# leaf's parent, which has to go round the macros. The second macro of a pair
-# takes the first one's leaf while its parent has room, so a pair that shares
-# its data registers is clocked together.
-set groups [dict create]
-set pair_leaf [dict create]
-foreach entry $::top_sram_clocks {
-  lassign $entry inst_name pin net_name
-  dict lappend groups [list $inst_name $net_name] $pin
-}
-
-set index 0
-dict for {key pins} $groups {
-  lassign $key inst_name net_name
-  set inst  [$block findInst $inst_name]
-  set iterm [$inst findITerm [lindex $pins 0]]
-  set box   [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  set ranked {}
-  foreach leaf [top_leaf_buffers [$block findNet $net_name]] {
-    lassign $leaf leaf_x leaf_y buffer
-    lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $buffer]
-  }
-  set parent ""
-  set kind [list [[$inst getMaster] getName] $pins $net_name]
-  if {[dict exists $pair_leaf $kind]} {
-    set ranked [concat [list [list -1 [dict get $pair_leaf $kind]]] $ranked]
-  }
-  foreach pair [lsort -integer -index 0 $ranked] {
-    set buffer [lindex $pair 1]
-    set feed [[$buffer findITerm A] getNet]
-    if {[llength [$feed getITerms]] < 8} {
-      set parent $feed
-      break
-    }
-  }
-  if {$parent eq ""} {
-    utl::error FLW 931 "No leaf of $net_name has room for the clock of $inst_name"
-  }
-  dict set pair_leaf $kind $buffer
-
-  set sram_buffer [odb::dbInst_create $block [$buffer getMaster] clkbuf_sram_$index]
-  $sram_buffer setLocation [[$buffer getBBox] xMax] [[$buffer getBBox] yMin]
-  $sram_buffer setPlacementStatus PLACED
-  set sram_clock [odb::dbNet_create $block clknet_sram_$index]
-  $sram_clock setSigType CLOCK
-  foreach iterm [$sram_buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $parent
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $sram_clock
-    }
-  }
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $sram_clock
-  }
-  utl::info FLW 932 "$inst_name [join $pins {, }] on [$parent getName] beside [$buffer getName]"
-  incr index
-}
 
 # ==============================================================================
 # Clock buffers over the fanout limit
@@ -170,10 +69,151 @@ foreach entry $crowded {
 detailed_placement
 
 # ==============================================================================
-# clk_axi in step with clk_core
+# Registers on the leaves
 # ==============================================================================
 
-# Mean rising arrival of a clock at the top's own registers, at one corner
+# A register on a net that also feeds further tree buffers or clock gates is
+# clocked a level early. Such registers move to leaf buffers of their own,
+# one for each group of up to eight within reach of each other.
+proc top_is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock]
+                && ![string match sg13g2_slgcp_* [$master getName]]}]
+}
+
+set cluster_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set index 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[top_is_register $inst]} {
+      lappend registers $iterm
+    } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      incr branches
+    }
+  }
+  if {![llength $registers] || !$branches} {
+    continue
+  }
+  set clusters {}
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set joined 0
+    for {set c 0} {$c < [llength $clusters]} {incr c} {
+      lassign [lindex $clusters $c] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) < $cluster_reach && [llength $members] < 8} {
+        lset clusters $c [list $seed_x $seed_y [concat $members [list [list $x $y $iterm]]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list $x $y [list [list $x $y $iterm]]]
+    }
+  }
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [expr {[lindex $member 0] / [llength $members]}]
+      incr y [expr {[lindex $member 1] / [llength $members]}]
+    }
+    set master [[ord::get_db] findMaster [expr {[llength $members] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+    set leaf [odb::dbInst_create $block $master clkbuf_leaf_top_$index]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clknet_leaf_top_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    incr index
+  }
+}
+utl::info FLW 938 "$index leaf buffers for registers on inner tree nets"
+detailed_placement
+
+# The tree builder can leave a leaf buffer on the far side of an SRAM from
+# its registers, and the routed wire then goes round the macro: 850 ps of
+# clock-pin slew at global routing on the derandomizer's hold registers. A
+# leaf buffer more than 100 um from the middle of its registers moves there.
+set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [top_is_register [$iterm getInst]]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set leaf [$driver getInst]
+  set box  [$leaf getBBox]
+  if {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) > $reach} {
+    $leaf setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 944 "$moved leaf buffers moved to their registers"
+detailed_placement
+
+# ==============================================================================
+# Arrivals
+# ==============================================================================
+
+source flow/trb_top/slice_clocks.tcl
+
+# Midpoint of the early and late rising arrival of a clock at a pin, in ns,
+# or nothing where the clock does not reach the pin at that corner
+proc top_pin_arrival {pin clock corner} {
+  set arrivals {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> at name]
+          && $at eq $corner && $name eq $clock} {
+        lappend arrivals [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 * 1e9}]
+}
+
+# Mean arrival at the top's own registers
 proc top_mean_latency {clock corner} {
   set total 0.0
   set count 0
@@ -181,76 +221,287 @@ proc top_mean_latency {clock corner} {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       continue
     }
-    set arrivals {}
-    set vertex [lindex [$pin vertices] 0]
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> at name]
-            && $at eq $corner && $name eq $clock} {
-          lappend arrivals [$path arrival]
-        }
-      }
-      $paths finish
-    }
-    if {[llength $arrivals]} {
-      set total [expr {$total + ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    set at [top_pin_arrival $pin $clock $corner]
+    if {$at ne ""} {
+      set total [expr {$total + $at}]
       incr count
     }
   }
-  return [expr {$total / $count * 1e9}]
+  return [expr {$total / $count}]
 }
 
-# The core registers wait for the slices' insertion delay, while the AXI tree
-# is short. The two clocks are timed as one family, so delay cells at the
-# clk_axi port bring its registers to the core registers' mean. They are
-# matched at the fast corner, where hold binds: the core tree is partly wire,
-# which the corners scale less than cells, so at the slow corner clk_axi then
-# arrives later, and the crossings have setup slack for that.
+# Mean arrival at the slices' registers: the pin's arrival and the mean
+# insertion inside the slice
+proc top_slice_latency {clock corner} {
+  set inside [lindex [slice_insertion $corner $clock] 1]
+  set total 0.0
+  set pins [get_pins u_slice*/$clock]
+  foreach pin $pins {
+    set total [expr {$total + [top_pin_arrival $pin $clock $corner] + $inside}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# ==============================================================================
+# Late leaves
+# ==============================================================================
+
+# Without the clock's name the tree builder does not balance the gated trees
+# against the others, and its leaves differ by up to two buffer delays. A
+# leaf buffer or clock gate whose registers arrive more than a buffer's delay
+# after the mean of their clock moves up one level of the tree, while the net
+# there has room. The latest go first.
+proc top_leaf_latency {driver arrivals} {
+  set total 0.0
+  set count 0
+  set nets [list [[$driver getFirstOutput] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[top_is_register $inst]} {
+        if {[dict exists $arrivals [$inst getName]]} {
+          set total [expr {$total + [dict get $arrivals [$inst getName]]}]
+          incr count
+        }
+      } elseif {[string match sg13g2_slgcp_* [[$driver getMaster] getName]]
+                && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
 set_propagated_clock [all_clocks]
-set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set axi_port   [$block findBTerm clk_axi]
-set added 0
-while {1} {
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set stage 0.15
+foreach clock {clk_core clk_bx clk_axi} {
+  set mean [top_mean_latency $clock slow]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set at [top_pin_arrival $pin $clock slow]
+    if {$at ne ""} {
+      dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $at
+    }
+  }
+  set late {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match sg13g2_slgcp_* $name] && ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set at [top_leaf_latency $inst $arrivals]
+    if {$at ne "" && $at - $mean > $stage} {
+      lappend late [list $at $inst]
+    }
+  }
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry at inst
+    set input  [expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set pin    [$inst findITerm $input]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $parent
+    incr moved
+  }
+  utl::info FLW 939 "$clock: [llength $late] leaves more than $stage ns late, $moved moved up a level"
+}
+
+# ==============================================================================
+# SRAM clock pins on the tree
+# ==============================================================================
+
+# Buffers of the tree below a clock net whose outputs reach registers, as
+# {x y buffer} in dbu. Clock gates end the walk.
+proc top_leaf_buffers {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+                && ![string match sg13g2_slgcp_* $name]} {
+        set leaf 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$leaf && $driver ne "NULL"} {
+      set box [[$driver getInst] getBBox]
+      lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [$driver getInst]]
+    }
+  }
+  return $leaves
+}
+
+# The SRAMs are clocked ahead of the registers, from a branch of their own
+# that leaves the column net at the hub, above the whole register tree. Their
+# data inputs need up to 0.9 ns of hold at the slow corner, and the read
+# paths, 6.6 ns from the clock, gain as much. Each SRAM's leaf buffer sits
+# beside the register leaf nearest its clock pins, so it shares that leaf's
+# wire. A buffer at the pins would hang a new wire on the branch, which has
+# to go round the macros. The second macro of a pair takes the first one's
+# place, so a pair that shares its data registers is clocked together.
+set groups [dict create]
+set pair_leaf [dict create]
+foreach entry $::top_sram_clocks {
+  lassign $entry inst_name pin net_name
+  dict lappend groups [list $inst_name $net_name] $pin
+}
+
+set branches [dict create]
+set index 0
+dict for {key pins} $groups {
+  lassign $key inst_name net_name
+  set column [$block findNet $net_name]
+  if {![dict exists $branches $net_name]} {
+    set root   [[$column getFirstOutput] getInst]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set branch_buffer [odb::dbInst_create $block $master clkbuf_sram_$net_name]
+    $branch_buffer setLocation [[$root getBBox] xMax] [[$root getBBox] yMin]
+    $branch_buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clknet_sram_$net_name]
+    $branch setSigType CLOCK
+    [$branch_buffer findITerm A] connect $column
+    [$branch_buffer findITerm X] connect $branch
+    dict set branches $net_name $branch
+  }
+  set branch [dict get $branches $net_name]
+
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm [lindex $pins 0]]
+  set box   [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach leaf [top_leaf_buffers $column] {
+    lassign $leaf leaf_x leaf_y buffer
+    lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $buffer]
+  }
+  set buffer [lindex [lsort -integer -index 0 $ranked] 0 1]
+  set kind [list [[$inst getMaster] getName] $pins $net_name]
+  if {[dict exists $pair_leaf $kind]} {
+    set buffer [dict get $pair_leaf $kind]
+  }
+  dict set pair_leaf $kind $buffer
+
+  set sram_buffer [odb::dbInst_create $block [$buffer getMaster] clkbuf_sram_$index]
+  $sram_buffer setLocation [[$buffer getBBox] xMax] [[$buffer getBBox] yMin]
+  $sram_buffer setPlacementStatus PLACED
+  set sram_clock [odb::dbNet_create $block clknet_sram_$index]
+  $sram_clock setSigType CLOCK
+  [$sram_buffer findITerm A] connect $branch
+  [$sram_buffer findITerm X] connect $sram_clock
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $sram_clock
+  }
+  utl::info FLW 932 "$inst_name [join $pins {, }] on [$branch getName] beside [$buffer getName]"
+  incr index
+}
+detailed_placement
+
+# ==============================================================================
+# Delay lines to the column trees
+# ==============================================================================
+
+source flow/trb_top/slice_clocks.tcl
+
+# Delay cells go in right behind the driver of a net, ahead of all its
+# loads. The coarse cells go in while the registers stay short of the target,
+# and the finest one while they are more than half its delay short.
+proc top_mean_update {clock} {
+  detailed_placement
   estimate_parasitics -placement
   report_worst_slack -max -digits 3
-  set gap [expr {[top_mean_latency clk_core fast] - [top_mean_latency clk_axi fast]}]
-  if {$added == 0} {
-    set before $gap
-    set step 0.0
-    if {$gap <= 0.0} {
-      break
-    }
-  } elseif {$gap < $step / 2} {
-    break
-  }
-  set root [$axi_port getNet]
-  set net  [odb::dbNet_create $block clknet_axi_delay_$added]
-  $net setSigType CLOCK
-  foreach iterm [$root getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  set cell [odb::dbInst_create $block $delay_cell clkdly_axi_$added]
-  set pin  [lindex [$axi_port getBPins] 0]
-  set box  [$pin getBBox]
-  $cell setLocation [expr {[$box xMax] + 2000 * ($added + 1)}] [$box yMin]
-  $cell setPlacementStatus PLACED
-  [$cell findITerm A] connect $root
-  [$cell findITerm X] connect $net
-  incr added
-  if {$added == 1} {
-    estimate_parasitics -placement
-    report_worst_slack -max -digits 3
-    set step [expr {$before - [top_mean_latency clk_core fast] + [top_mean_latency clk_axi fast]}]
-  }
-  if {$added > 40} {
-    utl::error FLW 933 "clk_axi is still $gap ns behind clk_core after $added delay cells"
-  }
+  report_worst_slack -min -digits 3
+  return [top_mean_latency $clock slow]
 }
-utl::info FLW 934 [format "clk_axi delayed by %d cells (%.3f ns at the fast corner, %.3f ns left)" \
-  $added $before $gap]
+
+proc top_delay_line {net clock target} {
+  set block [ord::get_db_block]
+  if {[$net getFirstOutput] ne "NULL"} {
+    set box [[[$net getFirstOutput] getInst] getBBox]
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  }
+  set added 0
+  set gap   [expr {$target - [top_mean_update $clock]}]
+  foreach name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    set master [[ord::get_db] findMaster $name]
+    while {$gap > 0} {
+      set loads [$net getITerms]
+      if {[$net getFirstOutput] ne "NULL"} {
+        set loads [lsearch -all -inline -not $loads [$net getFirstOutput]]
+      }
+      set line [odb::dbNet_create $block clknet_${clock}_delay_$added]
+      $line setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $line
+      }
+      set cell [odb::dbInst_create $block $master clkdly_${clock}_$added]
+      $cell setLocation [expr {[$box xMax] + 3000 * $added}] [$box yMin]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $line
+
+      set left  [expr {$target - [top_mean_update $clock]}]
+      set limit [expr {$name eq "sg13g2_buf_2" ? -($gap - $left) / 2 : 0.0}]
+      if {$left < $limit} {
+        odb::dbInst_destroy $cell
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        odb::dbNet_destroy $line
+        break
+      }
+      set gap $left
+      set net $line
+      incr added
+    }
+  }
+  utl::info FLW 934 [format "%s delayed by %d cells, %.3f ns from the target %.3f ns at the slow corner" \
+    $clock $added [expr {[top_mean_update $clock] - $target}] $target]
+}
+
+# The column registers meet the slices' registers at the slow corner, where
+# the targets are set. clk_axi is timed with clk_core as one family and
+# follows the core registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+foreach clock {clk_core clk_bx} {
+  top_delay_line [$block findNet ${clock}_column] $clock [top_slice_latency $clock slow]
+}
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+top_delay_line [$block findNet clk_axi_column] clk_axi [top_mean_latency clk_core slow]
 detailed_placement
 
 # ==============================================================================

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# cts_macros.tcl    Registers into the column, SRAM clock pins off the tree
+# cts_macros.tcl    Registers into the column, SRAM pins off, trunks
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
@@ -33,23 +33,19 @@ detailed_placement
 # Macro tree clusters
 # ==============================================================================
 
-# The slices and the top's clock gates share the macro tree. Left to itself,
-# the tree builder groups them in clusters up to 2.5 mm wide, and one such
-# cluster hung the builder's gates on a leaf beside slice 1, a wire across
-# slice 0 that global routing made 3 ns late. Below 1.3 mm no cluster reaches
-# from the column to slice 1. A limit of 100 um split the slices' own clk_bx
-# tree and left global-route overflow at the slice corners.
+# The tree builder gives the column's clock gates a tree of their own, as it
+# does for macros, in clusters of up to four gates.
 set_cts_config -macro_clustering_size 4 -macro_clustering_max_diameter 1300
 
 # ==============================================================================
 # SRAM clock pins
 # ==============================================================================
 
-# The tree builder puts every block on one macro tree and pulls it ahead by
-# the insertion delay that the Liberty views give. Only the slices have one:
-# an SRAM on that tree would be clocked well before the registers at its
-# pins. Its clock pins are taken off here and hung on the register tree by
-# cts.tcl once the tree is built.
+# The tree builder would put every block on one macro tree and pull it ahead
+# by the insertion delay that its Liberty view gives, which an SRAM's does
+# not. The SRAM clock pins are taken off here and hung on a branch of their
+# own by cts.tcl once the tree is built. The slices take their clocks from
+# the trunks.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -80,3 +76,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 930 "Took [llength $::top_sram_clocks] SRAM clock pins off the clock nets"
+
+# ==============================================================================
+# Trunks
+# ==============================================================================
+
+source flow/trb_top/clock_trunk.tcl
