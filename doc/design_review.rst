@@ -10,7 +10,8 @@ The plan was checked against the requirements by working concrete cases through
 it, at the limits, on errors and at mode changes, and by recomputing its
 budgets. Each finding below was shown with a failing case. Findings R1 to R12
 concern the plan. S1 to S4 were found later in the details of the interfaces,
-and F1 to F6 while the design was built, placed and tested.
+and F1 to F6 while the design was built, placed and tested. C1 to C8 were
+found in the routed levels of runs r13 and r15.
 Every fix is part of the Monywa-TRB specification and interface, and a finding
 stays open until the test or run that covers it passes. The review was made at
 the planned window W = 5, which was set to 7 at the first synthesis. The cases
@@ -238,3 +239,92 @@ named by their ``+test`` value, flow runs by their make target.
      - Each slice registers its core and crossing resets on arrival and fans
        out from that register, one cycle later than the top.
      - run r05, every ``+test`` run
+   * - C1
+     - The top's ``clk_core`` tree was not designed
+     - Run r12 measured ``clk_core`` at the top's registers from 4.82 to 6.43
+       ns at slow, derandomizer bank 0 1.09 ns before the mean. In r15 the
+       register tree carried 36 delay buffers (3.6 ns) to meet the macro
+       tree, the skew was 1.427 ns, nine registers sat on trunk nets at 697
+       ps clock-pin slew, and hold repair put delay cells on setup-critical
+       paths.
+     - high
+     - See run r17.
+     - ``make top-clocks``, run r17
+   * - C2
+     - The slice's timing model disagreed with flat timing
+     - Flat timing (r15) failed ``clk_core`` setup by 1.020 ns on ``acc_*``
+       into the slices, while the top's sign-off read -0.260 ns on the same
+       path. The flat netlist left out the antenna diodes that the SPEF
+       names, and read another revision of the cell Liberty (0.45 ns
+       pessimistic). The model kept the SDC's driving cell on the clock
+       port, set the derates aside and measured its checks at zero input and
+       clock slew (0.59 ns optimistic).
+     - high
+     - The model is written without driving cells and port delays, over
+       four clock transitions, with setup and hold measured again with
+       derates over input transitions of 0 to 4 ns. Flat timing reads the
+       netlists with their diodes and fails on partial annotation.
+     - ``make boundary-compare`` (fails on the placed abstract and on the
+       r15 views), runs r16 and r17
+   * - C3
+     - The slice's BIST compare sat behind the macro select
+     - Run r13 missed setup by 0.033 ns from ``u_bist.macro[1]`` to
+       ``u_bist.fail[2]``: the select drove a 128-to-32 multiplexer ahead of
+       the 32-bit compare. The compare already reads the registered word.
+     - low
+     - Each macro's registered word is compared on its own, and the select
+       gates only the sticky flag. The March length is unchanged (the BIST
+       window of ``+test=bist`` is 42,158.7 to 220,858.3 ns before and
+       after).
+     - run r16, ``+test=bist``, ``+test=bist_fault``
+   * - C4
+     - Long nets reached the slices undriven
+     - In r15 six antenna cells beside slice inputs (each reported twice)
+       reached 3.61 ns slew against 2.507: ``scan_en`` and ``test_mode`` ran
+       2.7 to 5.5 mm from one buffer, since the slice's view gives its
+       inputs no slew limit and the resizer leaves constant nets alone after
+       placement. In the slice, single-strength port buffers drove logic
+       1.2 mm away (372 fF against 300).
+     - medium
+     - A repeater every 600 um along a planned path of every signal net at a
+       slice pin, placed before the antenna cells.
+     - run r17
+   * - C5
+     - The SRAM wrappers' idle assertion fired from a random start
+     - In the top's gate-level run r15 from the second random start,
+       ``bist_enable_idle`` fired at 22 ns, because a reset register that
+       started high armed the check before the core reset reached the slice.
+     - medium
+     - The check is held off until the reset has been seen low and
+       released.
+     - ``make sram-assertion-check`` (the old wrappers fail it at 25 ns),
+       gatesim of runs r16 and r17
+   * - C6
+     - Cell overhead at both levels
+     - The routed slice of r13 was at 64.4% utilization against 52% at
+       placement, with 4,426 tie cells (3,586 on the reset pins of registers
+       without a reset) and a clock tree of 78,600 um2, mostly
+       ``sg13g2_buf_16`` under the clock gates.
+     - medium
+     - Neighbouring constant macro pins share a tie, placed registers share
+       one per 40 um tile up to the fanout limit of 8, and the slice's tree
+       uses ``sg13g2_buf_4`` and ``sg13g2_buf_8``. The south channel,
+       40.32 um, is rounded down to the row pitch (39.90 um).
+     - ``make cell-classes channel-widths``, runs r16 and r17
+   * - C7
+     - The routed-database repair was fragile
+     - The r14 repair session ended on an error because its script was
+       edited during the run, and a second slice repair round failed in
+       global routing (GRT-0116, RSZ-0074).
+     - medium
+     - See run r16.
+     - run r16
+   * - C8
+     - The top missed setup on the builder's data path
+     - Run r15 missed setup by 0.785 ns on 48 endpoints from
+       ``algo_index`` to ``bd_data``. The launch register was clocked through
+       the delay chain at 5.14 ns, two hold cells (1.56 ns) sat on the path
+       and a chain of ``sg13g2_buf_1`` fanout buffers drove it.
+     - medium
+     - See run r17.
+     - run r17
