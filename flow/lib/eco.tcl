@@ -53,6 +53,7 @@ set clock_slew  $::env(ECO_CLOCK_SLEW)
 set fanout_max  8
 set moved_pins  {}
 set touched     {}
+set new_buffers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew} {
     continue
@@ -95,8 +96,33 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
       set best_distance $distance
     }
   }
+  # A register far out on an inner net with no leaf nearby gets a clock
+  # buffer of its own beside it, so the long wire ends on a buffer input
   if {$best eq "" || $best_distance > 100000} {
-    puts "eco: no leaf with room near [get_full_name $pin]"
+    set register [$iterm getInst]
+    if {[[$register getMaster] isBlock]} {
+      puts "eco: no leaf with room near [get_full_name $pin]"
+      continue
+    }
+    set number 0
+    while {[$block findInst eco_clkbuf_$number] ne "NULL"} {
+      incr number
+    }
+    set name   eco_clkbuf_$number
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    lassign [$register getLocation] rx ry
+    $buffer setLocation $rx $ry
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $iterm disconnect
+    $iterm connect $branch
+    lappend moved_pins [get_full_name $pin]
+    lappend new_buffers $name
+    lappend touched $net $branch
+    puts "eco: [get_full_name $pin] on its own buffer $name, from [$net getName]"
     continue
   }
   set leaf_net [[$best findITerm X] getNet]
@@ -107,7 +133,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   puts [format "eco: %s from %s to %s (%.1f um)" [get_full_name $pin] [$net getName] \
     [$leaf_net getName] [expr {$best_distance / 1000.0}]]
 }
-puts "eco: [llength $moved_pins] clock pins moved to leaf buffers"
+puts "eco: [llength $moved_pins] clock pins moved to leaf buffers or given their own"
 
 # ==============================================================================
 # Repair
@@ -132,6 +158,8 @@ source $::env(ECO_ROUTE_TCL)
 # the routed branch to it loads the driver (0.24 pF on a buf_1 and -0.76 ns
 # in a second slice round). Such diodes are removed and their nets routed
 # again, and the antenna rounds after routing insert what is still needed.
+# Distances count to the other pins, and the planned diodes beside the
+# slices' pins (antenna_slice_*) always stay.
 proc eco_remove_stranded_diodes {nets} {
   set reach [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set changed {}
@@ -141,16 +169,18 @@ proc eco_remove_stranded_diodes {nets} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-        lappend diodes $inst
+        if {[string match ANTENNA_* [$inst getName]]} {
+          lappend diodes $inst
+        }
       } else {
-        lappend others $inst
+        lappend others [lrange [$iterm getAvgXY] 1 2]
       }
     }
     foreach diode $diodes {
       lassign [$diode getLocation] x y
       set nearest 1e30
-      foreach inst $others {
-        lassign [$inst getLocation] ox oy
+      foreach point $others {
+        lassign $point ox oy
         set nearest [expr {min($nearest, abs($ox - $x) + abs($oy - $y))}]
       }
       if {$nearest > $reach} {
@@ -265,6 +295,9 @@ proc eco_net_pins {net} {
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_cell_state $inst]
+}
+foreach name $new_buffers {
+  dict unset before $name
 }
 set net_pins [dict create]
 foreach net [$block getNets] {

@@ -117,15 +117,17 @@ top-finish: top-route
 # As for the slice (Makefile, eco_round), with hold repaired too. The first
 # round left hold misses on scan-shift paths that the global-route estimate
 # had read as met (run r14), so a second round repairs hold alone on the
-# extraction.
+# extraction. A third does so again against the slice's final views, whose
+# hold checks at the slice inputs the second did not yet see (run r17).
 TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14
 $(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=repair))
 $(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
-top_FINAL = $(top_eco2_DIR)/6_final
+$(eval $(call eco_round,top,trb_top,eco2,$(top_eco2_DIR)/6_eco_after.slow.spef,eco3,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
+top_FINAL = $(top_eco3_DIR)/6_final
 
 .PHONY: top-eco
 top-eco: top-finish
-	$(MAKE) --no-print-directory $(top_eco2_DIR)/6_eco_after.slow.spef
+	$(MAKE) --no-print-directory $(top_eco3_DIR)/6_eco_after.slow.spef
 
 # GDS, LEF, netlist, SPEF and SDC of the repaired top, and one Liberty view
 # per corner, each written in a session of its own
