@@ -272,10 +272,11 @@ doc-picture: top-picture slice-picture
 	convert $(top_WORK)/trb_top.png -resize 1400x -colors 64 doc/layout.png
 	convert $(slice_WORK)/trb_slice.png -resize 500x -colors 64 doc/slice.png
 
-# doc/top_routed.png and doc/slice_routed.png: the flow's own pictures of the
+# doc/top_routed.png, doc/top_clocks.png and doc/slice_routed.png: the flow's own pictures of the
 # repaired layouts (report stage of ORFS), generated here and committed
 doc-routed-picture: top-eco
 	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/eco3/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
+	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/eco3/final_clocks.webp.png -resize 1400x -colors 64 doc/top_clocks.png
 	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/eco5/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
 
 # ==============================================================================

@@ -248,7 +248,12 @@ named by their ``+test`` value, flow runs by their make target.
        ps clock-pin slew, and hold repair put delay cells on setup-critical
        paths.
      - high
-     - See run r17.
+     - A trunk per clock from its port along the channels to a root between
+       slice 0 and slice 3, with equal branches to the slice pins and the
+       column's trees leaving at the root, and a delay line matching the
+       column's mean to the slices'. Skew over all registers 0.383 ns at
+       the tree stage (target 0.35 ns, missed by 33 ps), clock-pin slew
+       0.116 ns, hold cells 3,381 to 275.
      - ``make top-clocks``, run r17
    * - C2
      - The slice's timing model disagreed with flat timing
@@ -287,8 +292,10 @@ named by their ``+test`` value, flow runs by their make target.
        1.2 mm away (372 fF against 300).
      - medium
      - A repeater every 600 um along a planned path of every signal net at a
-       slice pin, placed before the antenna cells.
-     - run r17
+       slice pin, placed before the antenna cells. In the slice, no pin is
+       over capacitance after its repair rounds (r16); stronger drivers on
+       its long input nets were tried at placement and not adopted.
+     - runs r16 and r17
    * - C5
      - The SRAM wrappers' idle assertion fired from a random start
      - In the top's gate-level run r15 from the second random start,
@@ -317,8 +324,10 @@ named by their ``+test`` value, flow runs by their make target.
        edited during the run, and a second slice repair round failed in
        global routing (GRT-0116, RSZ-0074).
      - medium
-     - See run r16.
-     - run r16
+     - Each repair step runs a copy of ``flow/``. A round routes again the
+       nets whose stored guides miss a pin, writes fresh guides, and removes
+       diodes left far from every other pin of a split net.
+     - run r16 (five slice rounds), run r17
    * - C8
      - The top missed setup on the builder's data path
      - Run r15 missed setup by 0.785 ns on 48 endpoints from
@@ -326,5 +335,6 @@ named by their ``+test`` value, flow runs by their make target.
        the delay chain at 5.14 ns, two hold cells (1.56 ns) sat on the path
        and a chain of ``sg13g2_buf_1`` fanout buffers drove it.
      - medium
-     - See run r17.
+     - With the designed tree (C1) and repeaters (C4) the path meets setup;
+       no RTL change was needed. Sign-off setup is +0.334 ns.
      - run r17

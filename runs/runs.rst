@@ -171,13 +171,34 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - -
      - hold on the extraction passes; gatesim fails on a wrapper assertion at time zero
+   * - r16
+     - trb_slice
+     - five repair rounds, sign-off
+     - +0.209
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - 357,497
+     - shared ties, buf_4/buf_8 tree, BIST compare per macro; SIGNOFF PASS
+   * - r17
+     - trb_top
+     - three repair rounds, sign-off
+     - +0.334
+     - 0.000
+     - -0.005
+     - 0
+     - 0
+     - -
+     - designed clock trunks, long-net repeaters; hold 5 ps short on one path, 3 SRAM pins over slew
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
 ``r05_top_placed.rst``, ``r06_top_ir_early.rst``,
 ``r07_scan_placed.rst``, ``r08_formatter_pipeline.rst``, ``r09_slice_routed.rst``,
 ``r10_top_routed.rst``, ``r11_slice_signoff.rst``, ``r12_top_signoff.rst``,
-``r13_slice_eco.rst``, ``r14_top_eco_signoff.rst``, ``r15_top_hold_round.rst``.
-In r09 and r11 to r15, WNS, TNS and hold are the sign-off run's, on extracted
+``r13_slice_eco.rst``, ``r14_top_eco_signoff.rst``, ``r15_top_hold_round.rst``,
+``r16_slice_rebuilt.rst``, ``r17_top_clock_design.rst``.
+In r09 and r11 to r17, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.

@@ -6,18 +6,18 @@ trb_slice,bench_cycles,4560
 trb_slice,bench_power_window_end_ns,36706.9
 trb_slice,bench_power_window_start_ns,2930.2
 trb_slice,bench_readout_beats_per_cycle,1
-trb_slice,cell_area_um2,465301
+trb_slice,cell_area_um2,412266
 trb_slice,core_area_um2,1.55535e+06
 trb_slice,die_area_um2,1.57684e+06
 trb_slice,excepted_endpoints,0
 trb_slice,exceptions,4
-trb_slice,hold_slack_ns,0.025892
+trb_slice,hold_slack_ns,0.06005
 trb_slice,period_ns,8.695
-trb_slice,power_mw,21.4932
-trb_slice,setup_slack_ns,-0.033483
-trb_slice,synth_cells,13500
+trb_slice,power_mw,18.4088
+trb_slice,setup_slack_ns,0.209182
+trb_slice,synth_cells,14921
 trb_slice,timed_endpoints,23022
-trb_slice,wire_length_um,1.82686e+06
+trb_slice,wire_length_um,1.80099e+06
 trb_top,bench_accept_to_first_beat_worst_cycles,154.1
 trb_top,bench_bist_window_end_ns,220858
 trb_top,bench_bist_window_start_ns,42158.7
@@ -25,16 +25,16 @@ trb_top,bench_cycles,4560
 trb_top,bench_power_window_end_ns,36706.9
 trb_top,bench_power_window_start_ns,2930.2
 trb_top,bench_readout_beats_per_cycle,1
-trb_top,cell_area_um2,412631
-trb_top,core_area_um2,8.20203e+06
-trb_top,die_area_um2,8.20203e+06
+trb_top,cell_area_um2,346619
+trb_top,core_area_um2,8.20331e+06
+trb_top,die_area_um2,8.20331e+06
 trb_top,excepted_endpoints,630
 trb_top,exceptions,14
-trb_top,hold_slack_ns,0.006669
+trb_top,hold_slack_ns,-0.004631
 trb_top,max_delays_ns,8.695
 trb_top,period_ns,8.695
-trb_top,power_mw,112.796
-trb_top,setup_slack_ns,-0.78523
-trb_top,synth_cells,11754
+trb_top,power_mw,98.9074
+trb_top,setup_slack_ns,0.334328
+trb_top,synth_cells,11828
 trb_top,timed_endpoints,22941
-trb_top,wire_length_um,1.86284e+06
+trb_top,wire_length_um,1.82429e+06
