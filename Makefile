@@ -110,11 +110,18 @@ slice-scan-sim: slice-place
 # A round repairs a routed level on global-route estimates with the level's
 # fitted layer parasitics (flow/<level>/layer_rc.tcl, used by the repair
 # only), and is judged before and after on an extraction with the kit's
-# rules, each corner's capacitance scaled as sign-off scales it. It reads the
+# rules, at the capacitance that sign-off reads at each corner. It reads the
 # final database of one variant and writes another, whose report and GDS
 # stages are the flow's own.
+# Sign-off extracts once with these rules and reads the same nominal
+# parasitics at every corner (run r17: equal capacitance on every net in its
+# slow, typical and fast files). The factors of 1.12 and 0.88 used up to r17
+# gave the rounds' fast corner 0.79 times that capacitance (extract.tcl
+# divided the fast factor by the slow one, as if adjust_rc compounded), so
+# the trunk to slice 3 read 52 ps early at fast, and the top's last round saw
+# +0.035 ns of hold where sign-off read -0.005 ns.
 KIT_RCX_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-ECO_CAP_FACTORS = slow 1.12 fast 0.88
+ECO_CAP_FACTORS = slow 1.0 fast 1.0
 
 # $(1) level prefix, $(2) design, $(3) variant read, $(4) its file that the
 # round waits for, $(5) variant written, $(6) repair settings

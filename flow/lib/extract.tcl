@@ -9,16 +9,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(EXTRACT_DB) $::env(EXTRACT_SDC)
 set_propagated_clock [all_clocks]
 
-# The kit's rules are nominal. Each corner scales their capacitance by its
-# factor in ECO_CAP_FACTORS, as sign-off reads them.
+# The kit's rules are nominal. Each corner's capacitance is the extracted
+# one times its factor in ECO_CAP_FACTORS. adjust_rc scales the extracted
+# values, not the last adjusted ones, so each factor is given as it stands.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 
-set scale 1.0
 foreach {corner factor} $::env(ECO_CAP_FACTORS) {
-  set step [expr {$factor / $scale}]
-  adjust_rc -cc_factor $step -gndc_factor $step
-  set scale $factor
+  adjust_rc -cc_factor $factor -gndc_factor $factor
   write_spef $::env(EXTRACT_SPEF).$corner.spef
   read_spef -corner $corner $::env(EXTRACT_SPEF).$corner.spef
 }

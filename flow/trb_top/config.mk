@@ -75,6 +75,13 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export HOLD_SLACK_MARGIN       = 0.03
 export SETUP_SLACK_MARGIN      = 0.0
+# Repair aims 20% under the slew and capacitance limits, as in the slice:
+# without a margin the routed top kept three SRAM data pins at 0.607 to
+# 0.639 ns against their 0.595 ns limit, on nets from a data register to
+# its SRAM and on to a scan input, and the first repair round left one SRAM
+# address pin over the limit on its own estimates (run r17)
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 export SKIP_REPORT_METRICS     = 1
 export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/global_place.tcl
 export PRE_RESIZE_TCL          = $(TOP_FLOW)/resize.tcl

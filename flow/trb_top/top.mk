@@ -123,19 +123,21 @@ TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14
 $(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=repair))
 $(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
 $(eval $(call eco_round,top,trb_top,eco2,$(top_eco2_DIR)/6_eco_after.slow.spef,eco3,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
-top_FINAL = $(top_eco3_DIR)/6_final
+top_FINAL_VARIANT = eco3
+top_FINAL = $(top_$(top_FINAL_VARIANT)_DIR)/6_final
 
 .PHONY: top-eco
 top-eco: top-finish
 	$(MAKE) --no-print-directory $(top_eco3_DIR)/6_eco_after.slow.spef
 
 # GDS, LEF, netlist, SPEF and SDC of the repaired top, and one Liberty view
-# per corner, each written in a session of its own
+# per corner, each written in a session of its own from the last round's
+# database (up to r17 this read the first round's)
 top_VIEWS = $(top_WORK)/views
 
 top-views: top-eco
 	mkdir -p $(top_VIEWS)
-	$(foreach corner,SLOW TYP FAST,$(top_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/trb_top/views.tcl \
+	$(foreach corner,SLOW TYP FAST,$(top_ORFS) FLOW_VARIANT=$(top_FINAL_VARIANT) run RUN_SCRIPT=flow/trb_top/views.tcl \
 	  RUN_LOG_NAME_STEM=7_views_$(corner) TOP_CORNER=$(corner) TOP_VIEWS=$(top_VIEWS) \
 	  CORNERS= LIB_FILES='$$($(corner)_LIB_FILES)' &&) true
 	cp $(top_FINAL).gds $(top_VIEWS)/trb_top.gds

@@ -11,7 +11,7 @@ set corner [string tolower $::env(TOP_CORNER)]
 set views  $::env(TOP_VIEWS)
 set design $::env(DESIGN_NAME)
 
-# The corner's scaled extraction where the repair wrote one, else nominal
+# The corner's extraction where the repair wrote one, else the flow's
 set spef $::env(RESULTS_DIR)/6_eco_after.$corner.spef
 if {![file exists $spef]} {
   set spef $::env(RESULTS_DIR)/6_final.spef
