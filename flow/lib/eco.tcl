@@ -228,6 +228,10 @@ set diode_nets [eco_remove_stranded_diodes [$block getNets]]
 # holds for it, and an earlier round may have left guides that miss a pin
 # (run r13: RSZ-0074 on net4823, whose load fanout4823 the first round had
 # resized and moved). Such a net, or one without guides, is routed again.
+# A guide counts only when it holds the pin's centre, where the resizer
+# places the pin: a buffer that the antenna repair had moved down one row
+# still touched its old guide with the top of its pin (release run at
+# 0f441ee: RSZ-0074 on net4835 in the second slice round).
 set stale {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -235,12 +239,14 @@ foreach net [$block getNets] {
   }
   set guides [$net getGuides]
   foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
     set reached 0
     foreach guide $guides {
       set box [$guide getBox]
-      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin]
-          && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
+      if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
         set reached 1
         break
       }
