@@ -228,10 +228,6 @@ set diode_nets [eco_remove_stranded_diodes [$block getNets]]
 # holds for it, and an earlier round may have left guides that miss a pin
 # (run r13: RSZ-0074 on net4823, whose load fanout4823 the first round had
 # resized and moved). Such a net, or one without guides, is routed again.
-# A guide counts only when it holds the pin's centre, where the resizer
-# places the pin: a buffer that the antenna repair had moved down one row
-# still touched its old guide with the top of its pin (release run at
-# 0f441ee: RSZ-0074 on net4835 in the second slice round).
 set stale {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -239,14 +235,12 @@ foreach net [$block getNets] {
   }
   set guides [$net getGuides]
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      continue
-    }
+    set pin [$iterm getBBox]
     set reached 0
     foreach guide $guides {
       set box [$guide getBox]
-      if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin]
+          && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
         set reached 1
         break
       }
@@ -329,27 +323,47 @@ proc eco_legalize {before} {
   }
 }
 
+# The resizer stops with RSZ-0074 on a net whose stored guide misses the
+# gcell where it places a pin (release run at 0f441ee, second slice round:
+# net4835, the pin's centre 0.3 um below a guide that its top edge touched).
+# Such a net cannot be told from the guides alone, since the router's own
+# pin positions are not the centres (3,017 nets of the routed slice fail a
+# centre test), so the round then repairs on placement estimates.
+set ::eco_estimate -global_routing
+proc eco_repair {args} {
+  if {![catch {uplevel #0 $args} message]} {
+    return
+  }
+  if {$::eco_estimate ne "-global_routing" || ![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: $message on the global routes, the round repairs on placement estimates"
+  set ::eco_estimate -placement
+  estimate_parasitics -placement
+  uplevel #0 $args
+}
+
 if {$mode eq "repair"} {
-  repair_design_helper
+  eco_repair repair_design_helper
   global_route -start_incremental
   eco_legalize $before
   global_route -end_incremental
 
-  estimate_parasitics -global_routing
-  repair_timing_helper -setup
+  estimate_parasitics $::eco_estimate
+  eco_repair repair_timing_helper -setup
 
   # The estimates read hold up to 0.2 ns worse than the extraction, so hold
   # is repaired only where ECO_HOLD asks for it
   if {$::env(ECO_HOLD)} {
-    repair_timing_helper -hold
+    eco_repair repair_timing_helper -hold
   }
   global_route -start_incremental
   eco_legalize $before
   global_route -end_incremental
   check_placement -verbose
 
-  estimate_parasitics -global_routing
-  puts "eco: after repair, global-route estimates"
+  estimate_parasitics $::eco_estimate
+  puts "eco: after repair, estimates ($::eco_estimate)"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
