@@ -1,0 +1,484 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst    Monywa-TRB integration notes for the chip
+.. ---------------------------------------------------------------------------
+
+##################################
+Monywa-TRB integration notes
+##################################
+
+============
+1. Sources
+============
+
+These notes give what a chip team needs to place, power, clock, constrain
+and test the block. Every figure names the run that made it: run r17 for
+the top level ``trb_top`` (its last repair round) and run r16 for the slice
+``trb_slice`` (its fifth repair round). A figure that follows from the
+constraints or the RTL names that source instead. The function, ports and
+registers are given in the Monywa-TRB specification and the Monywa-TRB
+interface, and this document does not repeat them.
+
+``make handoff`` writes the views below from the final databases of both
+levels into the hand-off folder, with a ``summary.txt`` that lists the pins,
+the views with their sizes and the checks. The views are rebuilt from
+whatever databases the repair rounds last wrote, so the figures here can be
+refreshed by running it again.
+
+====================  ==========================================================
+View                  Content
+====================  ==========================================================
+``trb_top.gds``       layout with the slices, the SRAM macros and the standard
+                      cells, each cell drawn once
+``trb_top.lef``       abstract: signal pins, supply pins with the TopMetal2
+                      taps, obstructions
+``trb_top.v``         netlist without fill cells. It keeps the antenna diodes,
+                      whose pins the extraction names.
+``trb_top.spef``      extraction of the top with the kit's rules, nominal
+``trb_slice.v``,      the same two views of the slice, for flat timing
+``trb_slice.spef``
+``trb_top.MODE.sdc``  constraints of ``func``, ``shift`` and ``mbist``, resolved
+                      on the routed block so that each file stands alone
+``trb_top_C.lib``     timing model for C = ``slow``, ``typ`` and ``fast``
+``activity/``         switching activity of the power-virus run and its window
+``ir_maps/``          static drop maps of the power sign-off runs
+====================  ==========================================================
+
+The slices inside ``trb_top.v`` and ``trb_top.spef`` are instances of
+``trb_slice``. For flat timing, read ``trb_slice.v`` with the top's netlist
+and ``trb_slice.spef`` under each of ``u_slice0`` to ``u_slice3``.
+
+=====================
+2. Outline and pins
+=====================
+
+2.1 Outline
+-----------
+
+The die of run r17 is 6,147.84 x 1,334.34 um with its origin at the
+south-west corner. The drawn layout reaches 0.24 um beyond the die on the
+west and east sides (well and implant of the edge fill cells) and 0.63 um
+beyond it on the south and north sides (TopMetal1 via landings of the grid).
+The placement grid of the chip must leave that margin and the kit's spacing
+to it.
+
+2.2 Signal pins
+---------------
+
+All 842 signal pins sit on three edges, as counted in run r17's database
+below. The pins are 0.2 um wide and reach 1 um into the block. No signal
+pin is on the east edge.
+
+=====  ======  ====  ======================  ==========  ======================================
+Edge   Layer   Pins  Span along the edge     Pitch (um)  Ports
+=====  ======  ====  ======================  ==========  ======================================
+north  Metal2  576   x 538.08 to 5,388.48    3.84 min    ``bx_algo``, ``bx_obj``
+south  Metal2   67   x 835.68 to 981.60      1.92 min    ``ro_data``, ``ro_last``,
+                                                         ``ro_ready``, ``ro_valid``
+west   Metal3  199   y 43.26 to 1,299.06     6.30 min    clocks, resets, ``trg_*``,
+                                                         ``axi_*``, ``scan_*``, ``test_mode``
+=====  ======  ====  ======================  ==========  ======================================
+
+The north edge carries the algorithm bits over the top column and each
+slice's object bits over that slice, as the table below gives. Each bus
+runs in bit order from west to east. The object bits step 3.84 um or
+4.32 um, the algorithm bits 4.32 um or 4.80 um.
+
+===================  ======================  ====================
+Bits                 x (um)                  Over
+===================  ======================  ====================
+``bx_algo[63:0]``    538.08 to 833.28        top column
+``bx_obj[127:0]``    1,009.44 to 1,522.08    slice 0
+``bx_obj[255:128]``  2,298.24 to 2,810.88    slice 1
+``bx_obj[383:256]``  3,587.04 to 4,099.68    slice 2
+``bx_obj[511:384]``  4,875.84 to 5,388.48    slice 3
+===================  ======================  ====================
+
+On the west edge the pins follow the order below from south to north, at a
+pitch of 6.30 um with 20 steps of 6.72 um, each bus in bit order. The south edge holds ``ro_data``
+from x = 835.68 um upward, then ``ro_last``, ``ro_ready`` and ``ro_valid``
+at x = 977.28, 979.20 and 981.60 um.
+
+=====================  =======================================================
+y (um)                 Ports
+=====================  =======================================================
+43.26 to 258.72        ``scan_out[0]`` to ``scan_out[34]``
+265.02 to 480.90       ``scan_in[0]`` to ``scan_in[34]``
+487.20, 493.50         ``test_mode``, ``scan_en``
+499.80 to 1,165.92     AXI4-Lite ports, in the order of their names
+1,172.22 to 1,185.24   ``rst_axi_n``, ``rst_bx_n``, ``rst_core_n``
+1,191.54 to 1,204.14   ``clk_axi``, ``clk_bx``, ``clk_core``
+1,210.44 to 1,299.06   ``trg_accept``, ``trg_busy``, ``trg_bx``, ``trg_warning``
+=====================  =======================================================
+
+2.3 Pin capacitance
+-------------------
+
+Most inputs present a few femtofarads (the timing model's median pin
+capacitance is 3.7 fF at the slow corner of run r17). A few ports drive a
+long wire from the west edge before their first buffer, and the model
+gives them the wire's capacitance. The largest are listed below.
+
+====================================================  ================
+Ports                                                 Capacitance (pF)
+====================================================  ================
+``scan_out[8]``, ``scan_out[9]``, ``scan_in[7]``      0.252 to 0.254
+``scan_in[8]``, ``scan_out[11]``, ``scan_in[9]``      0.208 to 0.243
+other scan ports of slice 1 (7 to 13)                 0.104 to 0.173
+``trg_bx[4]``                                         0.100
+====================================================  ================
+
+=========
+3. Supply
+=========
+
+3.1 Taps
+--------
+
+The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters
+at six TopMetal2 taps, three on the north side and three on the south side,
+over the top column and over the channels between slices 0 and 1 and
+between slices 2 and 3 (Monywa-TRB specification, section 9.3). The taps of
+run r17 are given below. Each lies on the rail's outermost TopMetal2 strap,
+right above a TopMetal1 strap of the same rail, and each is 8 um high.
+
+====  =====  ======================  ==============  ==========
+Rail  Side   x (um)                  y (um)          Width (um)
+====  =====  ======================  ==============  ==========
+VDD   north  479.60 to 483.60        1,318 to 1,326  4
+VDD   north  2,263.52 to 2,277.52    1,318 to 1,326  14
+VDD   north  4,841.12 to 4,855.12    1,318 to 1,326  14
+VDD   south  479.60 to 483.60        14 to 22        4
+VDD   south  2,263.52 to 2,277.52    14 to 22        14
+VDD   south  4,841.12 to 4,855.12    14 to 22        14
+VSS   north  471.60 to 475.60        1,306 to 1,314  4
+VSS   north  2,245.52 to 2,259.52    1,306 to 1,314  14
+VSS   north  4,823.12 to 4,837.12    1,306 to 1,314  14
+VSS   south  471.60 to 475.60        2 to 10         4
+VSS   south  2,245.52 to 2,259.52    2 to 10         14
+VSS   south  4,823.12 to 4,837.12    2 to 10         14
+====  =====  ======================  ==============  ==========
+
+Beside the taps, each rail's pin in the database and in the abstract holds
+the ends of its TopMetal2 straps at the west and east edges, 28 a side,
+each 2 x 8 um, and the ends of its Metal1 cell rails, 177 a side, each
+0.16 x 0.44 um. They are in the database from the grid stage of the
+floorplan on, where the straps run to the die edge.
+
+The TopMetal2 straps run east to west over the whole block. On the north
+side the VDD strap lies outside the VSS strap, and on the south side the
+VSS strap lies outside the VDD strap. TopMetal2 is the kit's top metal, so a
+chip strap reaching the block from the north meets the VDD taps first and
+reaches the north VSS taps only along the VSS strap from the west or east
+edge, and the same holds for the south VDD taps.
+
+3.2 Current
+-----------
+
+The power sign-off of run r17 gives 98.91 mW at the typical corner on the
+power-virus run, with each slice at the 18.41 mW of its own run (r16). That
+is 82.4 mA through each rail, and 103.0 mA at 1.25 times the power, the
+margin the drop limit is set at (Monywa-TRB specification, section 7.4).
+The BIST run draws 80.89 mW (67.4 mA) in run r17.
+
+The sign-off's drop analysis of run r17 fed each rail at all 62 of its
+TopMetal2 pin shapes, the six taps and the 56 strap ends, and found
+0.149% (1.78 mV) on VDD and 0.148% (1.77 mV) on VSS. The currents of its
+solution that leave each tap add up as the table below gives. The strap
+ends carried the rest, 58.5 mA of VDD's 82.4 mA and 58.9 mA of VSS's.
+
+====  =====  ======  ========  ========
+Rail  Side   x 480   x 2,270   x 4,848
+====  =====  ======  ========  ========
+VDD   north  1.23    6.16      4.12
+VDD   south  0.99    7.00      4.46
+VSS   north  1.17    5.94      3.99
+VSS   south  0.91    6.98      4.50
+====  =====  ======  ========  ========
+
+Currents are in mA, by tap position (x in um, rounded). The drop with the
+six taps as the only feeds has not been analysed on the routed top; the
+early analysis at placement (run r06) did so with estimated power.
+
+3.3 What the chip grid provides
+-------------------------------
+
+The chip's grid brings VDD and VSS to the block on TopMetal2. The block's
+drop limit of 24 mV per rail at 1.25 times the power-virus power is spent
+inside the block, measured from its pins: 15 mV in the top and 9 mV in a
+slice (Monywa-TRB specification, section 7.4). The chip's own drop up to
+the pins is outside that limit and must be budgeted by the chip. Fed at the
+six taps alone, the block's drop is not yet known; fed at the strap ends as
+well, it is the figure of section 3.2. The chip's straps must not cross the
+block on any layer (section 9).
+
+==========
+4. Clocks
+==========
+
+4.1 Clocks and their relations
+------------------------------
+
+The block has the three clock ports below, each timed from its port with a
+propagated tree inside the block (Monywa-TRB specification, section 4.1).
+
+=============  ===========  =============  =========================================
+Port           Period (ns)  Setup margin   Relation
+=============  ===========  =============  =========================================
+``clk_core``   8.695        0.261 ns (3%)  reference of ``clk_axi``
+``clk_axi``    17.39        0.522 ns (3%)  ``clk_core`` divided by two, every rising
+                                           edge aligned with a rising edge of
+                                           ``clk_core``
+``clk_bx``     24.95        0.749 ns (3%)  asynchronous to the other two
+=============  ===========  =============  =========================================
+
+The constraints create ``clk_axi`` on its port as a generated clock of the
+``clk_core`` port, so every path between the two is timed as synchronous.
+The chip's clock generator must keep that phase at the block's ports: the
+block has no synchronizer between the two. Paths between ``clk_bx`` and
+the other two end in synchronizers or in words that a synchronized pointer
+qualifies, and the constraints bound them by one ``clk_core`` period with
+no hold check. Hold margin is 50 ps for every clock, and the derates are
+5% early and late.
+
+4.2 Insertion delay
+-------------------
+
+The sign-off of run r17 gives the mean clock arrival at the top's own
+registers, from the port, in the table below.
+
+=============  ==========  =========  ==========
+Clock          slow (ns)   typ (ns)   fast (ns)
+=============  ==========  =========  ==========
+``clk_core``   4.708       3.046      2.088
+``clk_axi``    4.385       2.887      2.021
+``clk_bx``     3.703       2.421      1.688
+=============  ==========  =========  ==========
+
+The timing model gives the earliest and latest arrival at the registers,
+slices included, as the clock-tree arcs of each clock pin, without derates
+and at a clock with no slew (run r17).
+
+=============  =====================  =====================
+Clock          slow, min to max (ns)  fast, min to max (ns)
+=============  =====================  =====================
+``clk_core``   3.851 to 4.658         1.919 to 2.264
+``clk_axi``    4.179 to 4.205         2.082 to 2.108
+``clk_bx``     2.941 to 3.860         1.542 to 1.937
+=============  =====================  =====================
+
+===================
+5. Port constraints
+===================
+
+5.1 Budgets
+-----------
+
+Each port is timed against its clock with the external share of the period
+given below (Monywa-TRB specification, section 4.3). The delay is placed
+at the mean clock arrival of the block's registers, so the block's
+insertion delay is inside the budget's reference. The minimum delay is 0
+on every port.
+
+======================================  ============  ===============  ==========
+Ports                                   Clock         ``func`` and     ``shift``
+                                                      ``mbist`` (ns)   (ns)
+======================================  ============  ===============  ==========
+``bx_obj``, ``bx_algo`` (in)            ``clk_bx``    8.7              12.0
+``trg_accept``, ``trg_bx`` (in)         ``clk_bx``    13.7             12.0
+``trg_busy``, ``trg_warning`` (out)     ``clk_bx``    13.7             12.0
+``axi_*`` (in and out)                  ``clk_axi``   8.7              12.0
+``ro_ready`` (in)                       ``clk_core``  3.5              12.0
+``ro_data``, ``ro_valid``, ``ro_last``  ``clk_core``  3.5              12.0
+``scan_*`` of ``clk_core`` chains       ``clk_core``  2.61             12.0
+``scan_*`` of ``clk_bx`` chains         ``clk_bx``    7.485            12.0
+``scan_*`` of the ``clk_axi`` chain     ``clk_axi``   5.217            12.0
+======================================  ============  ===============  ==========
+
+The scan ports carry 30% of their chain clock's period outside ``shift``,
+and every port 30% of the 40 ns period in ``shift``. The ``clk_bx`` chains
+are ports 6, 13, 20, 27 and 33, and the ``clk_axi`` chain is port 34, as
+the constraints assign them. The reset ports carry no budget: they are
+asynchronous and reach only the first stages of synchronizers, within one
+``clk_core`` period.
+
+5.2 Drivers and loads
+---------------------
+
+The constraints drive every input, the clock ports included, with
+``sg13g2_buf_4`` and load every output with 10 fF, except ``trg_busy`` and
+``trg_warning``, which cross the chip and are loaded with 30 fF. The chip
+must not drive an input with less, nor load an output with more, without
+timing the block again. Every output comes from a flip-flop. The input
+``ro_ready`` drives the enables of the readout output register and its
+prefetch buffer directly (Monywa-TRB specification, section 4.3).
+
+5.3 Modes
+---------
+
+The three modes differ in their clocks and case analysis, as given below,
+and in the budgets of section 5.1.
+
+=========  ========================================  ==============================
+Mode       Clocks                                    Case analysis
+=========  ========================================  ==============================
+``func``   periods of section 4.1                    ``test_mode`` = 0, ``scan_en`` = 0
+``mbist``  periods of section 4.1                    ``test_mode`` = 0, ``scan_en`` = 0
+``shift``  all three at 40 ns, setup margin 1.2 ns   ``test_mode`` = 1, ``scan_en`` = 1
+=========  ========================================  ==============================
+
+=========
+6. Resets
+=========
+
+Each domain has its own active-low reset port, asynchronous at the port.
+Each port enters two-stage synchronizers in its own domain and in the far
+side of every crossing it touches, and every register behind them is reset
+synchronously (Monywa-TRB specification, section 6.1). Every reset port must
+be held low for at least 100 ns, alone or with the others (section 6.3). The
+effect of each is summarized below from the Monywa-TRB specification,
+section 6.2, and the Monywa-TRB interface, section 6.
+
+================  ============================================================
+Reset             Clears
+================  ============================================================
+``rst_bx_n``      crossing counter, fill counter, rule history, event number
+                  and the accept FIFO's write side. The FIFO's read side
+                  clears in ``clk_core``, reads in flight are aborted and
+                  their events complete with ``DATA_LOST``. ``RUN_EN`` and the
+                  configuration keep their values.
+``rst_core_n``    every ``clk_core`` register: readers, staging, formatter,
+                  chain, builder, derandomizer, counters, ``CTRL`` (so
+                  ``RUN_EN`` = 0) and the BIST engines. Held events are lost.
+``rst_axi_n``     the AXI slave and the AXI-side registers (``WINDOW``,
+                  ``LATENCY`` and the three levels) to their defaults
+================  ============================================================
+
+``trg_busy`` is 1 during every reset and stays 1 until the core has
+answered ready, and after a core reset until software has set ``RUN_EN``
+again.
+
+==========
+7. Test
+==========
+
+7.1 Scan
+--------
+
+Every flip-flop of the block is on a scan chain, with one clock per chain.
+``test_mode`` = 1 puts the clock gates' test enables on, and ``scan_en`` = 1
+selects the scan inputs; both are 0 in ``func`` and ``mbist``. The chains
+below are those of run r17 (top) and run r16 (slice). In run r17's netlist
+``scan_in[7s + k]`` reaches chain k of slice s, so ports 0 to 27 belong to
+the slices and ports 28 to 34 to the top's own logic.
+
+=================  ==========  ================  =======================
+Ports              Clock       Flip-flops        Chains
+=================  ==========  ================  =======================
+7s to 7s + 5       clk_core    577 (first), 576  6 in each slice
+7s + 6             clk_bx      129               1 in each slice
+28 to 32           clk_core    501, then 500     5
+33                 clk_bx      437               1
+34                 clk_axi     122               1
+=================  ==========  ================  =======================
+
+That is 3,586 flip-flops a slice and 3,060 at the top, 17,404 in all. The
+longest chain takes 577 shift cycles, 23.1 us at the 40 ns of ``shift``.
+No chain changes clock, so no lock-up latch is needed. ``make
+top-scan-sim`` shifts a pattern through the top's chains with each slice
+as one stage, and ``make slice-scan-sim`` through the slice's own chains.
+
+7.2 Memory BIST
+---------------
+
+The 20 SRAM macros are tested over AXI4-Lite with March C-, each engine one
+macro at a time (Monywa-TRB specification, section 8). Software runs the
+test as follows, with the registers of the Monywa-TRB interface, section 4.
+
+#. Write ``CTRL`` = 0 to clear ``RUN_EN``. A start is taken only once the
+   data path is empty. ``OCCUPANCY`` reading 0 shows the derandomizer
+   empty, and a start made too early is rejected (step 3).
+#. Write ``CTRL`` = 0x2, setting ``BIST_START`` with ``RUN_EN`` = 0. A write
+   with both bits set is rejected.
+#. Poll ``CTRL[1]`` until it reads 0. If ``STATUS[5]`` is then 1, the start
+   was rejected and the data path was not empty.
+#. Poll ``STATUS[3]`` (done). ``STATUS[2]`` is 1 while the run is requested
+   or running, and ``trg_busy`` stays 1 throughout.
+#. Read ``STATUS[4]`` (any fail) and ``BIST_FAIL``: bit 4s + m for macro m
+   of slice s, bits 17:16 for the algorithm macros and 19:18 for the
+   derandomizer banks.
+#. Write ``CTRL`` = 1 to let accepts in again.
+
+The test takes 20,496 core cycles plus the ``clk_bx`` handshake (derived
+in the specification). In the bench's BIST run of run r17's sign-off it
+lasted from 42,158.7 ns to 220,858.3 ns, 178.7 us. It runs in mode
+``mbist`` at the clocks of ``func``, and draws 80.89 mW at the typical
+corner (run r17), below the power virus.
+
+=================
+8. Timing model
+=================
+
+8.1 Corners
+-----------
+
+Each model is written from the flat block, the top and slice netlists with
+their extractions, in a session that loads only its corner's Liberty. All
+three read the nominal extraction, as sign-off does.
+
+==================  ==========================  =========================
+Model               Cells                       SRAM macros
+==================  ==========================  =========================
+``trb_top_slow``    slow, 1.08 V, 125 C         slow, 1.08 V, 125 C
+``trb_top_typ``     typical, 1.20 V, 25 C       typical, 1.20 V, 25 C
+``trb_top_fast``    fast, 1.32 V, -40 C         fast, 1.32 V, -55 C
+==================  ==========================  =========================
+
+Each input check is a table over the input transition (0 to 4 ns) and the
+clock transition (0 to 1.2 ns), measured with the 5% derates in place. Each
+clock-to-output arc is a table over the clock transition and the load. The
+model holds no clock uncertainty, no source latency and no driving cell,
+which the chip adds.
+
+8.2 Agreement with flat timing
+------------------------------
+
+``make handoff`` times every port both ways, with the model alone and flat
+with both levels' netlists and extractions, under the same port
+constraints, and fails when a group of ports differs by more than 50 ps in
+worst setup or hold slack. For run r17 (top) and r16 (slice), in ``func``
+and ``mbist`` at the slow and fast corners, every group agrees within
+6 ps. Single ports differ by more at the long scan ports of section 2.3,
+where the model lumps the wire into the pin. The model sees the data of
+``scan_in[7]`` late, 78 ps worse in setup and 72 ps better in hold at
+slow, 53 ps and 43 ps at fast, and that of ``trg_bx[4]`` 22 ps late at
+slow. A model written from the placed
+database fails the comparison in 17 of the 18 judged groups at slow and
+in all 18 at fast.
+
+Run r17's sign-off misses hold by 5 ps at the fast corner on one path from
+the input ``bx_obj[412]`` to slice 3. The path starts at a port, so the
+model's hold check of that input includes it.
+
+8.3 What the model leaves out
+-----------------------------
+
+* ``shift``: the model is written in ``func``, where ``scan_en`` = 0, so the
+  scan paths of ``shift`` and the arcs of ``test_mode`` and ``scan_en`` are
+  not in it. Time ``shift`` flat with ``trb_top.shift.sdc``.
+* The reset ports: flat, they reach the synchronizers under a maximum delay
+  of one ``clk_core`` period. The model keeps the setup arcs that the model
+  writer gave them, without derates and without hold, and the comparison
+  does not judge them.
+* Register-to-register paths inside the block and the crossings between
+  ``clk_bx`` and the other clocks, which the block's own sign-off covers.
+* Power and leakage.
+
+==============================
+9. Keep-outs and obstructions
+==============================
+
+The abstract obstructs every routing layer, Metal1 to TopMetal2, over the
+whole outline, so the chip routes nothing over the block and reaches it
+only at its pins. The top routes signals up to TopMetal1 and uses TopMetal2
+for its grid alone. The drawn layout extends beyond the die as section 2.1
+gives.
