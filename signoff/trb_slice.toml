@@ -77,8 +77,9 @@ modes     = ["shift"]
 input_ns  = [0.5, 12.0]
 output_ns = [0.0, 12.0]
 
-# Stuck read bits and March checks at the macro pins, which the main bench may
-# not reach. The probes are bound into the macro models.
+# Stuck read bits and March checks at the macro pins. The probes are bound
+# into the macro models, which the design check refuses in the main bench,
+# so these runs count for mutants and coverage but not at a release.
 [[extra_bench]]
 top       = "trb_tb"
 files     = ["rtl/trb_accept_fifo.sv", "rtl/trb_accept_path.sv", "rtl/trb_axi_regs.sv", "rtl/trb_bist_ctrl.sv",
@@ -87,7 +88,8 @@ files     = ["rtl/trb_accept_fifo.sv", "rtl/trb_accept_path.sv", "rtl/trb_axi_re
              "rtl/trb_sram_1p.sv", "rtl/trb_sync.sv", "rtl/trb_top.sv", "model/trb_model.sv", "tb/trb_tb.sv",
              "tests/trb_macro_probe.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=bist_fault +seed=13", "+test=bist_fault +seed=14 +bist_fault=5:17:0"]
+plusargs  = ["+test=bist_fault +seed=13", "+test=bist_fault +seed=14 +bist_fault=5:17:0",
+             "+test=bist +seed=15 +bist_fault=10:23:1"]
 
 # Scan
 [[inserted]]

@@ -50,13 +50,15 @@ lib.slow    = "$slice/trb_slice_slow.lib"
 lib.typical = "$slice/trb_slice_typ.lib"
 lib.fast    = "$slice/trb_slice_fast.lib"
 
-# Stuck read bits and March checks at the macro pins, which the main bench may
-# not reach. The probes are bound into the macro models.
+# Stuck read bits and March checks at the macro pins. The probes are bound
+# into the macro models, which the design check refuses in the main bench,
+# so these runs count for mutants and coverage but not at a release.
 [[extra_bench]]
 top       = "trb_tb"
 files     = ["model/trb_model.sv", "tb/trb_tb.sv", "tests/trb_macro_probe.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=bist_fault +seed=13", "+test=bist_fault +seed=14 +bist_fault=19:40:1"]
+plusargs  = ["+test=bist_fault +seed=13", "+test=bist_fault +seed=14 +bist_fault=19:40:1",
+             "+test=bist +seed=15 +bist_fault=17:9:0"]
 
 # Scan
 [[inserted]]

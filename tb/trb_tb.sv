@@ -805,13 +805,15 @@ module trb_tb;
     probes_on = probe_stray != 0;
     foreach (probe_found[m]) if (probe_found[m] != 0) probes_on = 1'b1;
     if (!probes_on) begin
-      if (test_name == "bist_fault") error("no macro probes, which this test needs bound into the macro models");
+      if (test_name == "bist_fault" || $test$plusargs("bist_fault="))
+        error("no macro probes, which stuck read bits need bound into the macro models");
       return;
     end
     if (probe_stray != 0) error($sformatf("%0d macro probes could not tell their macro from its path", probe_stray));
     foreach (probe_found[m]) begin
       if (probe_found[m] != 1) error($sformatf("BIST_FAIL bit %0d: %0d macro probes, expected 1", m, probe_found[m]));
     end
+    note($sformatf("macro probes at %0d of %0d macros", probe_found.sum() with (int'(item == 1)), MACROS));
   endfunction
 
   task automatic status_read(output logic [31:0] status);
@@ -834,6 +836,7 @@ module trb_tb;
 
   task automatic bist_wait(output longint running_seen, output bit completed, input logic [19:0] fail_expected = '0);
     logic [31:0] value;
+    logic [31:0] fail_seen;
     int          polls;
     int          done_before  [MACROS];
     int          wrong_before [MACROS];
@@ -864,7 +867,11 @@ module trb_tb;
       reg_expect(REG_BIST_FAIL, 32'd0, "BIST_FAIL after a clean run");
     end else begin
       if (!value[4]) error("BIST reports no failing macro with stuck read bits");
-      reg_expect(REG_BIST_FAIL, {12'd0, fail_expected}, "BIST_FAIL after a run with stuck read bits");
+      reg_read(REG_BIST_FAIL, fail_seen);
+      note($sformatf("BIST_FAIL %05h with stuck read bits, expected %05h", fail_seen[19:0], fail_expected));
+      if (fail_seen !== {12'd0, fail_expected})
+        error($sformatf("BIST_FAIL after a run with stuck read bits: register %03h reads %08h, expected %08h",
+                        REG_BIST_FAIL, fail_seen, {12'd0, fail_expected}));
     end
     reg_expect(REG_CTRL, 32'd0, "CTRL after BIST");
 
@@ -1791,6 +1798,14 @@ module trb_tb;
     status_read(value);
     if (value[5]) error("STATUS rejected bit not cleared by an accepted start");
     if (!value[3]) error("STATUS done low after BIST");
+
+    // stuck read bits that +bist_fault names, then a clean run again
+    if ($test$plusargs("bist_fault=")) begin
+      bist_fault_run();
+      bist_run(running_seen, completed);
+      status_read(value);
+      if (!value[3] || value[4] || value[5]) error($sformatf("STATUS %08h after a clean BIST", value));
+    end
 
     bist_lost_phase(running_seen);
 
