@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------------------
+# eco_ir.mk    IR-drop ECO on the signed-off databases
+# ------------------------------------------------------------------------------
+
+# A round reads a level's signed-off database and sign-off's per-pin
+# voltages of its power-virus run, and writes the variant ecoir, whose report
+# and GDS stages are the flow's own. It is judged on an extraction with the
+# kit's rules before (the database's own) and after, as the repair rounds
+# are. Sign-off's outputs must be those of that database, so a round runs
+# after the level's sign-off and is not rebuilt by make from the level's
+# targets.
+ECOIR_SIGNOFF ?= $(BUILD)/signoff
+
+# $(1) level prefix, $(2) design, $(3) the signed-off database without
+# extension, $(4) ORFS call of the level, $(5) ECO settings. This fragment is
+# read before the top's, so the top's paths reach the rules only in their
+# recipes.
+define eco_ir_round
+$(1)_ecoir_DIR  = $(BUILD)/$(2)/results/$(PLATFORM)/$(2)/ecoir
+$(1)_ecoir_FLOW = $(BUILD)/$(2)/objects/$(PLATFORM)/$(2)/ecoir/flow
+$(1)_ecoir_COPY = rm -rf $$($(1)_ecoir_FLOW) && mkdir -p $$(dir $$($(1)_ecoir_FLOW)) && cp -r flow $$($(1)_ecoir_FLOW)
+$(1)_ecoir_ORFS = $(4) FLOW_VARIANT=ecoir ECO_RCX_RULES=$(KIT_RCX_RULES) \
+  'ECO_CAP_FACTORS=$(ECO_CAP_FACTORS)' FASTROUTE_TCL=$$($(1)_ecoir_FLOW)/lib/fastroute.tcl
+
+$$($(1)_ecoir_DIR)/6_1_fill.odb: $(ECOIR_SIGNOFF)/$(2)/ir/VDD.voltage.csv $(ECOIR_SIGNOFF)/$(2)/ir/VSS.voltage.csv \
+  flow/lib/eco_ir.tcl flow/$(2)/eco_ir.tcl
+	test -f $(3).odb -a -f $(3).sdc -a -f $$(dir $(3))6_eco_after.slow.spef
+	mkdir -p $$($(1)_ecoir_DIR)
+	$$($(1)_ecoir_COPY)
+	$$($(1)_ecoir_ORFS) run RUN_SCRIPT=$$($(1)_ecoir_FLOW)/$(2)/eco_ir.tcl RUN_LOG_NAME_STEM=6_0_eco_ir \
+	  ECOIR_FROM=$$(notdir $$(patsubst %/,%,$$(dir $(3)))) ECOIR_SPEF=$$(dir $(3))6_eco_after \
+	  ECOIR_VOLTAGES=$(ECOIR_SIGNOFF)/$(2)/ir ECOIR_LIB=$$($(1)_ecoir_FLOW)/lib/eco_ir.tcl \
+	  $$(subst =flow/,=$$($(1)_ecoir_FLOW)/,$(5))
+	cp $$($(1)_ecoir_DIR)/6_1_fill.sdc $$($(1)_ecoir_DIR)/6_final.sdc
+
+$$($(1)_ecoir_DIR)/6_eco_after.slow.spef: $$($(1)_ecoir_DIR)/6_1_fill.odb
+	$(4) FLOW_VARIANT=ecoir RCX_RULES=$(KIT_RCX_RULES) do-6_report do-gds $$($(1)_GDS_EMPTY)
+	$$($(1)_ecoir_COPY)
+	$$($(1)_ecoir_ORFS) run RUN_SCRIPT=$$($(1)_ecoir_FLOW)/lib/extract.tcl RUN_LOG_NAME_STEM=6_3_extract \
+	  EXTRACT_DB=6_final.odb EXTRACT_SDC=6_final.sdc EXTRACT_SPEF=$$($(1)_ecoir_DIR)/6_eco_after
+endef
+
+# ==============================================================================
+# Slice
+# ==============================================================================
+
+# Hot spots are bins of one strap pitch whose worst pin drops at least half
+# as much as the rail's worst, eight at most per rail. Clock buffers closer
+# than 10 um to another in a hot spot move up to 40 um away.
+SLICE_ECOIR = ECOIR_ROUTE_TCL=flow/trb_slice/global_route.tcl ECOIR_BIN=50.4 ECOIR_SHARE=0.5 ECOIR_SPOTS=8 \
+  ECOIR_CLOCK_GAP=10 ECOIR_CLOCK_REACH=40
+$(eval $(call eco_ir_round,slice,trb_slice,$(SLICE_FINAL),$$(slice_ORFS),$(SLICE_ECOIR)))
+
+.PHONY: slice-eco-ir
+slice-eco-ir: $(slice_ecoir_DIR)/6_eco_after.slow.spef
+
+# ==============================================================================
+# Top
+# ==============================================================================
+
+# The top reads the slice views named here, by default the slice's hand-off
+# views. Once the slice's ECO has views of its own, they are named here.
+top_ECOIR_SLICE_VIEWS ?= $(SLICE_VIEWS)
+top_ECOIR_CALL = $(ORFS) DESIGN_CONFIG=flow/trb_top/config.mk WORK_HOME=$(top_WORK) TOP_OUTLINE=$(top_OUTLINE) \
+  TOP_SLICE_VIEWS=$(abspath $(top_ECOIR_SLICE_VIEWS))
+
+# As for the slice, on the column's strap pitch
+TOP_ECOIR = ECOIR_ROUTE_TCL=flow/trb_top/route_layers.tcl ECOIR_BIN=50.4 ECOIR_SHARE=0.5 ECOIR_SPOTS=8 \
+  ECOIR_CLOCK_GAP=10 ECOIR_CLOCK_REACH=40
+$(eval $(call eco_ir_round,top,trb_top,$$(top_FINAL),$$(top_ECOIR_CALL),$(TOP_ECOIR)))
+
+.PHONY: top-eco-ir
+top-eco-ir: $(top_ecoir_DIR)/6_eco_after.slow.spef
