@@ -10,7 +10,7 @@ The plan was checked against the requirements by working concrete cases through
 it, at the limits, on errors and at mode changes, and by recomputing its
 budgets. Each finding below was shown with a failing case. Findings R1 to R12
 concern the plan. S1 to S4 were found later in the details of the interfaces,
-and F1 to F6 while the design was built, placed and tested. C1 to C8 were
+and F1 to F8 while the design was built, placed and tested. C1 to C8 were
 found in the routed levels of runs r13 and r15.
 Every fix is part of the Monywa-TRB specification and interface, and a finding
 stays open until the test or run that covers it passes. The review was made at
@@ -239,6 +239,27 @@ named by their ``+test`` value, flow runs by their make target.
      - Each slice registers its core and crossing resets on arrival and fans
        out from that register, one cycle later than the top.
      - run r05, every ``+test`` run
+   * - F7
+     - The repair rounds timed other parasitics than sign-off
+     - Sign-off reads one nominal extraction at every corner. The rounds
+       scaled it to 1.12 at slow and, by an error in ``extract.tcl``, to 0.79
+       at fast, so at fast the clk_bx trunk to slice 3 read 52 ps early and
+       the last top round took as met (+0.035 ns) a hold path that sign-off
+       failed by 5 ps (r17).
+     - high
+     - The rounds and the slice's views read the nominal extraction at both
+       corners, and the top repairs slew and capacitance with a 20% margin.
+     - run r19
+   * - F8
+     - The top's Liberty came from its first repair round
+     - ``make top-views`` read the database of the first of three rounds, so
+       the top's timing model missed the hold cells and repairs of the later
+       two.
+     - medium
+     - The views are written from the last round's database, and
+       ``make handoff`` writes the model from the flat netlists and compares
+       it with flat timing at the ports.
+     - run r19, ``make handoff-compare``
    * - C1
      - The top's ``clk_core`` tree was not designed
      - Run r12 measured ``clk_core`` at the top's registers from 4.82 to 6.43
