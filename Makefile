@@ -77,13 +77,21 @@ slice-picture: slice-place
 	$(slice_ORFS) run RUN_SCRIPT=flow/lib/picture.tcl RUN_LOG_NAME_STEM=3_8_picture \
 	  PICTURE_ODB=$(SLICE_PLACED) PICTURE=$(slice_WORK)/trb_slice.png
 
-# Timing views and LEF of the placed slice for the top, one corner a session
+# Timing views and LEF of the placed slice for the top, one corner a session.
+# The sessions run side by side, since each measures its checks over the
+# input transitions (eight minutes a corner on this machine, one after
+# another in CI at 7ec5abc).
 slice-abstract: slice-place
 	mkdir -p $(slice_WORK)/abstract
 	for corner in fast typ slow; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_PLACED) ABSTRACT_SDC=$(slice_RESULTS)/3_place.sdc \
-	  ABSTRACT_DIR=$(slice_WORK)/abstract openroad -no_init -no_splash -exit flow/trb_slice/abstract.tcl \
-	    > $(slice_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
+	  ( ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_PLACED) ABSTRACT_SDC=$(slice_RESULTS)/3_place.sdc \
+	    ABSTRACT_DIR=$(slice_WORK)/abstract openroad -no_init -no_splash -exit flow/trb_slice/abstract.tcl \
+	      > $(slice_WORK)/abstract_$$corner.log 2>&1; \
+	    echo $$? > $(slice_WORK)/abstract_$$corner.status ) & \
+	done; wait
+	for corner in fast typ slow; do \
+	  [ "$$(cat $(slice_WORK)/abstract_$$corner.status)" = 0 ] || \
+	    { echo "slice-abstract: the $$corner view failed, see $(slice_WORK)/abstract_$$corner.log"; exit 1; }; \
 	done
 	# A view is replaced only when its content changes, so the top does not
 	# rebuild from synthesis after every slice run
