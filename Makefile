@@ -168,22 +168,28 @@ endef
 # registers left far out on inner clock nets a buffer of their own (run
 # r16: bx_data_q[1] at 156 ps on a 780 um branch) and repairs hold again,
 # and the fifth repairs hold on the extraction of the fourth's new branches.
+# The hold rounds repair slew and capacitance on the extraction first. The
+# sixth was added when run r19's second round, on placement estimates, had
+# left one input net over capacitance through the later rounds.
 SLICE_ECO = ECO_ROUTE_TCL=flow/trb_slice/global_route.tcl ECO_CLOCK_SLEW=0.14
 $(eval $(call eco_round,slice,trb_slice,base,$(slice_RESULTS)/6_final.odb,eco,$(SLICE_ECO) ECO_HOLD=0 ECO_MODE=repair))
 $(eval $(call eco_round,slice,trb_slice,eco,$(slice_eco_DIR)/6_eco_after.slow.spef,eco2,$(SLICE_ECO) ECO_HOLD=0 ECO_MODE=repair))
 $(eval $(call eco_round,slice,trb_slice,eco2,$(slice_eco2_DIR)/6_eco_after.slow.spef,eco3,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
 $(eval $(call eco_round,slice,trb_slice,eco3,$(slice_eco3_DIR)/6_eco_after.slow.spef,eco4,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
 $(eval $(call eco_round,slice,trb_slice,eco4,$(slice_eco4_DIR)/6_eco_after.slow.spef,eco5,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
+$(eval $(call eco_round,slice,trb_slice,eco5,$(slice_eco5_DIR)/6_eco_after.slow.spef,eco6,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
+SLICE_FINAL_VARIANT = eco6
+SLICE_FINAL_DIR     = $(slice_$(SLICE_FINAL_VARIANT)_DIR)
 
 .PHONY: slice-eco
 slice-eco: slice-finish
-	$(MAKE) --no-print-directory $(slice_eco5_DIR)/6_eco_after.slow.spef
+	$(MAKE) --no-print-directory $(SLICE_FINAL_DIR)/6_eco_after.slow.spef
 
 # ==============================================================================
 # Slice clock tree and hand-off views
 # ==============================================================================
 
-SLICE_FINAL = $(slice_eco5_DIR)/6_final
+SLICE_FINAL = $(SLICE_FINAL_DIR)/6_final
 SLICE_VIEWS = $(slice_WORK)/views
 
 .PHONY: slice-clocks slice-views
@@ -211,7 +217,7 @@ slice-views: slice-eco
 	rm -rf $(SLICE_VIEWS_NEW)
 	mkdir -p $(SLICE_VIEWS_NEW)/logs $(SLICE_VIEWS)
 	for corner in fast typ slow; do \
-	  spef=$(slice_eco5_DIR)/6_eco_after.$$corner.spef; [ -f $$spef ] || spef=$(SLICE_FINAL).spef; \
+	  spef=$(SLICE_FINAL_DIR)/6_eco_after.$$corner.spef; [ -f $$spef ] || spef=$(SLICE_FINAL).spef; \
 	  ( ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(SLICE_FINAL).odb ABSTRACT_SDC=$(SLICE_FINAL).sdc \
 	    ABSTRACT_SPEF=$$spef ABSTRACT_DIR=$(SLICE_VIEWS_NEW) \
 	    openroad -no_init -no_splash -exit flow/trb_slice/abstract.tcl \
@@ -290,9 +296,9 @@ doc-picture: top-picture slice-picture
 # doc/top_routed.png, doc/top_clocks.png and doc/slice_routed.png: the flow's own pictures of the
 # repaired layouts (report stage of ORFS), generated here and committed
 doc-routed-picture: top-eco
-	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/eco3/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
-	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/eco3/final_clocks.webp.png -resize 1400x -colors 64 doc/top_clocks.png
-	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/eco5/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
+	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/$(top_FINAL_VARIANT)/final_all.webp.png -resize 1400x -colors 64 doc/top_routed.png
+	convert $(top_WORK)/reports/$(PLATFORM)/trb_top/$(top_FINAL_VARIANT)/final_clocks.webp.png -resize 1400x -colors 64 doc/top_clocks.png
+	convert $(slice_WORK)/reports/$(PLATFORM)/trb_slice/$(SLICE_FINAL_VARIANT)/final_all.webp.png -resize 600x -colors 64 doc/slice_routed.png
 
 # ==============================================================================
 # Continuous integration
@@ -416,8 +422,8 @@ boundary-compare: $(top_FINAL)_diodes.v $(SLICE_FINAL)_diodes.v
 	    for view in flat hier; do \
 	      COMPARE_VIEW=$$view COMPARE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_LIMIT=$(COMPARE_LIMIT) \
 	      COMPARE_TOP_NETLIST=$(top_FINAL)_diodes.v COMPARE_SLICE_NETLIST=$(SLICE_FINAL)_diodes.v \
-	      COMPARE_TOP_SPEF=$(top_eco3_DIR)/6_eco_after.$$corner.spef \
-	      COMPARE_SLICE_SPEF=$(slice_eco5_DIR)/6_eco_after.$$corner.spef \
+	      COMPARE_TOP_SPEF=$(top_FINAL_DIR)/6_eco_after.$$corner.spef \
+	      COMPARE_SLICE_SPEF=$(SLICE_FINAL_DIR)/6_eco_after.$$corner.spef \
 	      COMPARE_SLICE_LIB=$(COMPARE_VIEWS)/trb_slice_$$corner.lib \
 	      COMPARE_FLAT=$(COMPARE_WORK)/flat.$$mode.$$corner.txt \
 	      sta -no_init -no_splash -exit scripts/boundary_compare.tcl \

@@ -99,7 +99,7 @@ reason = "scan chains are stitched in the layout flow; the ports stand in the RT
 # IR-drop ECO on the signed-off database. The excepted names are the clock
 # buffers that the round reports as moved.
 [frozen]
-start  = "$build/trb_slice/results/ihp-sg13g2/trb_slice/eco5/6_final.odb"
+start  = "$build/trb_slice/results/ihp-sg13g2/trb_slice/eco6/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
 except = ["clkbuf_4_0_0_u_fragment_fifo.g_entry[11].gclk", "clkbuf_4_0__f_u_fragment_fifo.g_entry[13].gclk",
           "clkbuf_4_0__f_u_fragment_fifo.g_entry[1].gclk", "clkbuf_4_1__f_u_fragment_fifo.g_entry[13].gclk",

@@ -142,8 +142,10 @@ puts "eco: [llength $moved_pins] clock pins moved to leaf buffers or given their
 # ECO_MODE repair judges every net on its global route with the fitted
 # layer parasitics (LAYER_PARASITICS_FILE), since OpenROAD cannot estimate
 # the nets it changes while the others keep extracted values. ECO_MODE hold
-# repairs hold alone on the extraction: its delay cells sit beside their
-# loads, so their new nets are short enough to go unestimated.
+# repairs slew and capacitance and then hold on the extraction: its delay
+# cells sit beside their loads, so their new nets are short enough to go
+# unestimated, and a net that it buffers for capacitance is judged again on
+# the next round's extraction.
 set mode $::env(ECO_MODE)
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -369,6 +371,10 @@ if {$mode eq "repair"} {
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 } else {
+  # A repair round on placement estimates can leave a long net over its
+  # limit (r19: input4608 in the slice, a buf_1 at the up_data[21] port
+  # driving an inverter 1.06 mm away, 327.7 fF against 300)
+  repair_design_helper
   repair_timing_helper -hold
   eco_legalize $before
   check_placement -verbose

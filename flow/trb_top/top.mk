@@ -124,11 +124,12 @@ $(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_EC
 $(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
 $(eval $(call eco_round,top,trb_top,eco2,$(top_eco2_DIR)/6_eco_after.slow.spef,eco3,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
 top_FINAL_VARIANT = eco3
-top_FINAL = $(top_$(top_FINAL_VARIANT)_DIR)/6_final
+top_FINAL_DIR     = $(top_$(top_FINAL_VARIANT)_DIR)
+top_FINAL         = $(top_FINAL_DIR)/6_final
 
 .PHONY: top-eco
 top-eco: top-finish
-	$(MAKE) --no-print-directory $(top_eco3_DIR)/6_eco_after.slow.spef
+	$(MAKE) --no-print-directory $(top_FINAL_DIR)/6_eco_after.slow.spef
 
 # GDS, LEF, netlist, SPEF and SDC of the repaired top, and one Liberty view
 # per corner, each written in a session of its own from the last round's
