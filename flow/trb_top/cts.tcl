@@ -10,61 +10,79 @@ set block [ord::get_db_block]
 
 # The tree builder can leave a small gated tree with its root buffer driving
 # all its leaf buffers and dummy loads, past the Liberty fanout limit. The
-# loads are split along their wider spread, and the far half moves to a copy
-# of the buffer beside it.
+# loads are ranked along their wider spread and cut into groups of at most
+# eight, and each group after the first moves to a copy of the buffer placed
+# at the group's centre. A halving left clk_axi's column root at 16 loads on
+# each half (run r19), so the cut follows the count, and the pass repeats in
+# case a copy brings its driver over the limit.
 set fanout_limit 8
-set crowded {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
-      || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+set index 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set crowded {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] > $fanout_limit} {
+      lappend crowded [list $net [$driver getInst] $loads]
     }
   }
-  if {[llength $loads] > $fanout_limit} {
-    lappend crowded [list $net [$driver getInst] $loads]
+  if {![llength $crowded]} {
+    break
   }
-}
 
-set index 0
-foreach entry $crowded {
-  lassign $entry net buffer loads
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keys [expr {$span_x >= $span_y ? $xs : $ys}]
-  set ranked {}
-  foreach iterm $loads key $keys {
-    lappend ranked [list $key $iterm]
-  }
-  set ranked [lsort -integer -index 0 $ranked]
-  set moved [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  foreach entry $crowded {
+    lassign $entry net buffer loads
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keys [expr {$span_x >= $span_y ? $xs : $ys}]
+    set ranked {}
+    foreach iterm $loads key $keys x $xs y $ys {
+      lappend ranked [list $key $iterm $x $y]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set groups [expr {([llength $ranked] + $fanout_limit - 1) / $fanout_limit}]
+    set size   [expr {([llength $ranked] + $groups - 1) / $groups}]
 
-  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$index]
-  $copy setLocation [[$buffer getBBox] xMax] [[$buffer getBBox] yMin]
-  $copy setPlacementStatus PLACED
-  set half [odb::dbNet_create $block clknet_split_$index]
-  $half setSigType CLOCK
-  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-  [$copy findITerm X] connect $half
-  foreach pair $moved {
-    set iterm [lindex $pair 1]
-    $iterm disconnect
-    $iterm connect $half
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $ranked [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 2]}]
+        set sum_y [expr {$sum_y + [lindex $member 3]}]
+      }
+      set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$index]
+      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block clknet_split_$index]
+      $branch setSigType CLOCK
+      [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+      [$copy findITerm X] connect $branch
+      foreach member $members {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      utl::info FLW 936 "[$buffer getName] drove [llength $loads] loads, [llength $members] moved to [$copy getName]"
+      incr index
+    }
   }
-  utl::info FLW 936 "[$buffer getName] drove [llength $loads] loads, [llength $moved] moved to [$copy getName]"
-  incr index
 }
 detailed_placement
 
