@@ -6,18 +6,18 @@ trb_slice,bench_cycles,4560
 trb_slice,bench_power_window_end_ns,36706.9
 trb_slice,bench_power_window_start_ns,2930.2
 trb_slice,bench_readout_beats_per_cycle,1
-trb_slice,cell_area_um2,412266
+trb_slice,cell_area_um2,409699
 trb_slice,core_area_um2,1.55535e+06
 trb_slice,die_area_um2,1.57684e+06
 trb_slice,excepted_endpoints,0
 trb_slice,exceptions,4
-trb_slice,hold_slack_ns,0.06005
+trb_slice,hold_slack_ns,0.012417
 trb_slice,period_ns,8.695
-trb_slice,power_mw,18.4088
-trb_slice,setup_slack_ns,0.209182
+trb_slice,power_mw,18.399
+trb_slice,setup_slack_ns,0.072672
 trb_slice,synth_cells,14921
 trb_slice,timed_endpoints,23022
-trb_slice,wire_length_um,1.80099e+06
+trb_slice,wire_length_um,1.79631e+06
 trb_top,bench_accept_to_first_beat_worst_cycles,154.1
 trb_top,bench_bist_window_end_ns,220858
 trb_top,bench_bist_window_start_ns,42158.7

@@ -25,7 +25,7 @@ set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 set repair_names {
   {^fanout\d+$} {^wire\d+$} {^max_cap\d+$} {^max_length\d+$} {^load_slew\d+$}
   {^rebuffer\d+$} {^split\d+$} {^input\d+$} {^output\d+$} {^place\d+$}
-  {^scan_\w+_buffer$}
+  {^scan_\w+_buffer$} {^long_net_buf\d+$}
 }
 set hold_names      {{^hold\d+$}}
 set synthesis_names {{^_\d+_$}}
