@@ -114,7 +114,7 @@ reason = "registers sit on word addresses and are written whole; no writable reg
 # IR-drop ECO on the signed-off database. The excepted names are the clock
 # buffers that the round reports as moved.
 [frozen]
-start  = "$build/trb_top/results/ihp-sg13g2/trb_top/eco3/6_final.odb"
+start  = "$build/trb_top/results/ihp-sg13g2/trb_top/eco4/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
 except = ["clkbuf_4_1__f_u_event_side.u_builder.g_chain[0].entry_clk",
           "clkbuf_4_1__f_u_event_side.u_builder.g_chain[1].entry_clk"]
