@@ -249,7 +249,7 @@ named by their ``+test`` value, flow runs by their make target.
      - high
      - The rounds and the slice's views read the nominal extraction at both
        corners, and the top repairs slew and capacitance with a 20% margin.
-     - run r19
+     - run r19 (the top's hold and slew pass), r20
    * - F8
      - The top's Liberty came from its first repair round
      - ``make top-views`` read the database of the first of three rounds, so
@@ -259,7 +259,7 @@ named by their ``+test`` value, flow runs by their make target.
      - The views are written from the last round's database, and
        ``make handoff`` writes the model from the flat netlists and compares
        it with flat timing at the ports.
-     - run r19, ``make handoff-compare``
+     - run r20, ``make handoff``
    * - C1
      - The top's ``clk_core`` tree was not designed
      - Run r12 measured ``clk_core`` at the top's registers from 4.82 to 6.43
@@ -273,9 +273,10 @@ named by their ``+test`` value, flow runs by their make target.
        slice 0 and slice 3, with equal branches to the slice pins and the
        column's trees leaving at the root, and a delay line matching the
        column's mean to the slices'. Skew over all registers 0.383 ns at
-       the tree stage (target 0.35 ns, missed by 33 ps), clock-pin slew
-       0.116 ns, hold cells 3,381 to 275.
-     - ``make top-clocks``, run r17
+       the tree stage of r17 and 0.686 ns in r20 (target 0.35 ns, missed;
+       open), clock-pin slew at most 0.116 ns, hold cells 3,381 to 275
+       (r17) and 400 (r20).
+     - ``make top-clocks``, runs r17 and r20
    * - C2
      - The slice's timing model disagreed with flat timing
      - Flat timing (r15) failed ``clk_core`` setup by 1.020 ns on ``acc_*``
@@ -347,8 +348,12 @@ named by their ``+test`` value, flow runs by their make target.
      - medium
      - Each repair step runs a copy of ``flow/``. A round routes again the
        nets whose stored guides miss a pin, writes fresh guides, and removes
-       diodes left far from every other pin of a split net.
-     - run r16 (five slice rounds), run r17
+       diodes left far from every other pin of a split net. The clean run
+       r18 still stopped in the second slice round on RSZ-0074 (a pin's
+       centre just outside a guide that its box touched); a round now repairs
+       on placement estimates when the resizer reports it.
+     - runs r16, r17, r19 (from a clean checkout: five slice rounds and
+       three top rounds, the fallback taken once), r20
    * - C8
      - The top missed setup on the builder's data path
      - Run r15 missed setup by 0.785 ns on 48 endpoints from

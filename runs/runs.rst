@@ -191,6 +191,36 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - -
      - designed clock trunks, long-net repeaters; hold 5 ps short on one path, 3 SRAM pins over slew
+   * - r18
+     - trb_slice
+     - second repair round (clean checkout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - RSZ-0074 on a stale guide; rounds fall back to placement estimates
+   * - r19
+     - slice / top
+     - make signoff from a clean checkout
+     - +0.077 / +0.404
+     - 0.000
+     - +0.012 / +0.027
+     - 0
+     - 0
+     - 409,642 / 343,764
+     - nominal parasitics in the rounds close the top's hold and slew; one slice pin over capacitance, two top clock buffers over fanout
+   * - r20
+     - slice / top
+     - r19 carried on: sixth slice round, top from placement, fourth top round
+     - +0.073 / see record
+     - 0.000
+     - +0.012 / see record
+     - 0
+     - 0
+     - 409,699 / 350,887
+     - both levels SIGNOFF PASS; flat timing 19 ps short on one clk_bx path
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -198,7 +228,8 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r07_scan_placed.rst``, ``r08_formatter_pipeline.rst``, ``r09_slice_routed.rst``,
 ``r10_top_routed.rst``, ``r11_slice_signoff.rst``, ``r12_top_signoff.rst``,
 ``r13_slice_eco.rst``, ``r14_top_eco_signoff.rst``, ``r15_top_hold_round.rst``,
-``r16_slice_rebuilt.rst``, ``r17_top_clock_design.rst``.
-In r09 and r11 to r17, WNS, TNS and hold are the sign-off run's, on extracted
+``r16_slice_rebuilt.rst``, ``r17_top_clock_design.rst``,
+``r18_release_attempt.rst``, ``r19_clean_signoff.rst``, ``r20_closure.rst``.
+In r09 and r11 to r20, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.

@@ -25,16 +25,16 @@ trb_top,bench_cycles,4560
 trb_top,bench_power_window_end_ns,36706.9
 trb_top,bench_power_window_start_ns,2930.2
 trb_top,bench_readout_beats_per_cycle,1
-trb_top,cell_area_um2,349695
+trb_top,cell_area_um2,350887
 trb_top,core_area_um2,8.20331e+06
 trb_top,die_area_um2,8.20331e+06
 trb_top,excepted_endpoints,630
 trb_top,exceptions,14
-trb_top,hold_slack_ns,0.014307
+trb_top,hold_slack_ns,0.014481
 trb_top,max_delays_ns,8.695
 trb_top,period_ns,8.695
-trb_top,power_mw,98.7623
-trb_top,setup_slack_ns,0.249609
+trb_top,power_mw,98.7688
+trb_top,setup_slack_ns,0.249023
 trb_top,synth_cells,11828
 trb_top,timed_endpoints,22941
-trb_top,wire_length_um,1.80522e+06
+trb_top,wire_length_um,1.80599e+06
