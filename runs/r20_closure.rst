@@ -123,6 +123,47 @@ is clocked at 2.000 ns. The hierarchical sign-off counts from its own mean
 and passes. In r19, built from the same placement with the old tree, the
 path passed flat timing (clk_bx hold +0.030 ns).
 
+Static drop
+===========
+
+``make ir-maps`` drew the drop of each level and rail from sign-off's
+per-pin voltages (``doc/ir_trb_slice_VDD.png`` and the three others; the
+summary with the ten worst places per rail is ``r20_ir_summary.txt``).
+These are the figures before any IR ECO:
+
+.. list-table:: Power-virus drop, typical corner
+   :header-rows: 1
+
+   * - Level, rail
+     - Power
+     - Drop
+     - At 1.25 times the power
+   * - trb_slice VDD
+     - 18.40 mW
+     - 0.599 mV (0.050%)
+     - 0.749 mV
+   * - trb_slice VSS
+     - 18.40 mW
+     - 0.565 mV (0.047%)
+     - 0.706 mV
+   * - trb_top VDD
+     - 98.77 mW
+     - 1.785 mV (0.149%)
+     - 2.231 mV
+   * - trb_top VSS
+     - 98.77 mW
+     - 1.635 mV (0.136%)
+     - 2.044 mV
+
+The 1.25 times figures scale the solved drop, which is linear in the current
+with fixed feed voltages. Added at each slice, the top's drop there and the
+slice's own worst reach at most 2.570 mV at 1.25 times the power (slice 1,
+VDD), against 24 mV. In the slice the worst places lie along the top row of
+the logic column (y about 1,240 um) and at the SRAM pin edges, where clock
+buffers (``clkbuf_5_28_0``, ``clkbuf_5_5_0``) sit among flops; in the top
+they lie in the south channel beside the slices, 450 um and more from the
+feed points, at the clk_core trunk buffers.
+
 Not run
 =======
 

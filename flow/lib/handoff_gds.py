@@ -74,6 +74,20 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.name != "trb_top":
             layout.delete_cell_rec(cell.cell_index())
+
+    # The router can leave one patch drawn twice in the top's own cell (run
+    # r20: a Metal2 box of net9532). The second copy is removed.
+    top = layout.cell("trb_top")
+    removed = 0
+    for index in layout.layer_indexes():
+        seen = set()
+        for shape in list(top.shapes(index).each()):
+            key = str(shape)
+            if key in seen:
+                top.shapes(index).erase(shape)
+                removed += 1
+            seen.add(key)
+    print(f"GDS  trb_top      {removed} repeated shapes of its own removed")
     save = db.SaveLayoutOptions()
     save.gds2_write_timestamps = False
     layout.write(args.out, save)
