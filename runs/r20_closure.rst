@@ -164,6 +164,18 @@ buffers (``clkbuf_5_28_0``, ``clkbuf_5_5_0``) sit among flops; in the top
 they lie in the south channel beside the slices, 450 um and more from the
 feed points, at the clk_core trunk buffers.
 
+Hand-off views
+==============
+
+``make handoff`` wrote every view from these databases into the build's
+hand-off folder (127 MB; summary in ``r20_handoff_summary.txt``). Its
+comparison of the top's Liberty model with flat timing at the ports passes
+in func and mbist at slow and fast, with port groups at most 11 ps apart;
+two to four single ports per mode and corner differ by more than 50 ps,
+where a long port wire is lumped into the pin (reported, not judged). Its
+GDS check first failed on one Metal2 box of net9532 that the router had
+drawn twice in ``trb_top``; the writer now removes such repeats.
+
 Not run
 =======
 
