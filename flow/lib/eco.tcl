@@ -6,7 +6,60 @@
 # ECO_FROM. Writes 6_1_fill.odb and .sdc, from which the flow's report and
 # GDS stages make the variant's 6_final files.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../$::env(ECO_FROM)/6_final.odb ../$::env(ECO_FROM)/6_final.sdc
+
+# ==============================================================================
+# Input hold budget shift
+# ==============================================================================
+
+# Flat timing reads a port budget from the mean clock arrival over every
+# register, the slices' included; the top's own timing reads it from the mean
+# over the top's registers alone. At the fast corner the slices' registers
+# are clocked up to 0.155 ns before the top's (run r20, tree stage), so an
+# input's hold path that the top reads as met by 14 ps failed flat timing by
+# 19 ps. With ECO_INPUT_HOLD_SHIFT (ns), the round repairs hold on a copy of
+# the constraints whose minimum input delays are that much earlier; the
+# written constraints keep the original budgets.
+proc eco_shift_input_min {text shift} {
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^set_input_delay (-?[0-9.]+) (.* -min .*)$} $line -> value rest]} {
+      set line [format "set_input_delay %.6f %s" [expr {$value + $shift}] $rest]
+    }
+    lappend lines $line
+  }
+  return [join $lines \n]
+}
+
+proc eco_shifted_sdc {from to shift} {
+  set in [open $from]
+  set text [read $in]
+  close $in
+  set shifted [eco_shift_input_min $text $shift]
+  set count 0
+  foreach a [split $text \n] b [split $shifted \n] {
+    if {$a ne $b} {
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: no minimum input delay in $from to shift"
+  }
+  set out [open $to w]
+  puts -nonewline $out $shifted
+  close $out
+  puts "eco: $count minimum input delays moved by [format %+.3f $shift] ns"
+}
+
+set input_hold_shift 0.0
+if {[info exists ::env(ECO_INPUT_HOLD_SHIFT)] && $::env(ECO_INPUT_HOLD_SHIFT) ne ""} {
+  set input_hold_shift $::env(ECO_INPUT_HOLD_SHIFT)
+}
+if {$input_hold_shift != 0.0} {
+  eco_shifted_sdc $::env(RESULTS_DIR)/../$::env(ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_eco_shifted.sdc [expr {-$input_hold_shift}]
+  load_design ../$::env(ECO_FROM)/6_final.odb 6_eco_shifted.sdc
+} else {
+  load_design ../$::env(ECO_FROM)/6_final.odb ../$::env(ECO_FROM)/6_final.sdc
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -461,3 +514,9 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+if {$input_hold_shift != 0.0} {
+  # Back to the original budgets
+  set written $::env(RESULTS_DIR)/6_1_fill.sdc
+  eco_shifted_sdc $written $written.shifted $input_hold_shift
+  file rename -force $written.shifted $written
+}
