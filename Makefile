@@ -237,7 +237,7 @@ slice-views: slice-eco
 	cp $(SLICE_FINAL).spef $(SLICE_VIEWS_NEW)/trb_slice.spef
 	cp $(SLICE_FINAL).sdc  $(SLICE_VIEWS_NEW)/trb_slice.sdc
 	cd $(SLICE_VIEWS_NEW) && for view in *.*; do \
-	  cmp -s $$view ../views/$$view || cp $$view ../views/$$view; done
+	  cmp -s $$view $(abspath $(SLICE_VIEWS))/$$view || cp $$view $(abspath $(SLICE_VIEWS))/$$view; done
 	rm -rf $(SLICE_VIEWS)/logs && cp -r $(SLICE_VIEWS_NEW)/logs $(SLICE_VIEWS)/logs
 	ls -l $(SLICE_VIEWS)
 

@@ -10,7 +10,7 @@ The plan was checked against the requirements by working concrete cases through
 it, at the limits, on errors and at mode changes, and by recomputing its
 budgets. Each finding below was shown with a failing case. Findings R1 to R12
 concern the plan. S1 to S4 were found later in the details of the interfaces,
-and F1 to F8 while the design was built, placed and tested. C1 to C8 were
+and F1 to F10 while the design was built, placed, tested and closed. C1 to C8 were
 found in the routed levels of runs r13 and r15.
 Every fix is part of the Monywa-TRB specification and interface, and a finding
 stays open until the test or run that covers it passes. The review was made at
@@ -260,6 +260,31 @@ named by their ``+test`` value, flow runs by their make target.
        ``make handoff`` writes the model from the flat netlists and compares
        it with flat timing at the ports.
      - run r20, ``make handoff``
+   * - F9
+     - The top's hold rounds read input budgets from another mean than flat
+       timing
+     - Flat timing counts a port budget from the mean clock arrival over
+       every register of the block, the slices' included; the top's rounds
+       and sign-off count it from the top's registers alone. At the fast
+       corner the slices' registers are clocked 0.12 to 0.155 ns before the
+       top's (r20, tree stage), so ``bx_algo[50]`` into a column register
+       read +0.014 ns in the last round and sign-off and -0.019 ns in flat
+       timing (r20). A 60 ps hold margin in that round did not reach it.
+     - medium
+     - The fourth top round repairs hold on a copy of the constraints whose
+       minimum input delays are 0.1 ns earlier, and writes the original
+       budgets back. Flat clk_bx hold at fast is +0.033 ns (r22).
+     - ``make flat-timing``, run r22
+   * - F10
+     - The IR ECO's via stacks overlapped on a rail
+     - The slice's ECO put 4 um stacks of the grid's vias 2.88 um apart on
+       one Metal1 rail; their cuts merged, and sign-off's DRC failed on 43
+       Via1 to Via4 widths, 14 TopVia1 widths and their spacings (r22).
+     - high
+     - Stacks on one rail keep their pads and a TopVia1 space apart, and a
+       stack's metal and cuts keep their clearance from every shape, its own
+       net's included. The slice ECO's DRC then passes.
+     - ``signoff/trb_slice_eco.toml`` (drc), run r22
    * - C1
      - The top's ``clk_core`` tree was not designed
      - Run r12 measured ``clk_core`` at the top's registers from 4.82 to 6.43

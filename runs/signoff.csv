@@ -18,6 +18,25 @@ trb_slice,setup_slack_ns,0.072672
 trb_slice,synth_cells,14921
 trb_slice,timed_endpoints,23022
 trb_slice,wire_length_um,1.79631e+06
+trb_slice_eco,bench_accept_to_first_beat_worst_cycles,154.1
+trb_slice_eco,bench_bist_window_end_ns,220858
+trb_slice_eco,bench_bist_window_start_ns,42158.7
+trb_slice_eco,bench_cycles,4560
+trb_slice_eco,bench_power_window_end_ns,36706.9
+trb_slice_eco,bench_power_window_start_ns,2930.2
+trb_slice_eco,bench_readout_beats_per_cycle,1
+trb_slice_eco,cell_area_um2,409699
+trb_slice_eco,core_area_um2,1.55535e+06
+trb_slice_eco,die_area_um2,1.57684e+06
+trb_slice_eco,excepted_endpoints,0
+trb_slice_eco,exceptions,4
+trb_slice_eco,hold_slack_ns,0.012538
+trb_slice_eco,period_ns,8.695
+trb_slice_eco,power_mw,18.4037
+trb_slice_eco,setup_slack_ns,0.072136
+trb_slice_eco,synth_cells,14921
+trb_slice_eco,timed_endpoints,23022
+trb_slice_eco,wire_length_um,1.79676e+06
 trb_top,bench_accept_to_first_beat_worst_cycles,154.1
 trb_top,bench_bist_window_end_ns,220858
 trb_top,bench_bist_window_start_ns,42158.7
@@ -38,3 +57,23 @@ trb_top,setup_slack_ns,0.249023
 trb_top,synth_cells,11828
 trb_top,timed_endpoints,22941
 trb_top,wire_length_um,1.80599e+06
+trb_top_eco,bench_accept_to_first_beat_worst_cycles,154.1
+trb_top_eco,bench_bist_window_end_ns,220858
+trb_top_eco,bench_bist_window_start_ns,42158.7
+trb_top_eco,bench_cycles,4560
+trb_top_eco,bench_power_window_end_ns,36706.9
+trb_top_eco,bench_power_window_start_ns,2930.2
+trb_top_eco,bench_readout_beats_per_cycle,1
+trb_top_eco,cell_area_um2,353206
+trb_top_eco,core_area_um2,8.20331e+06
+trb_top_eco,die_area_um2,8.20331e+06
+trb_top_eco,excepted_endpoints,630
+trb_top_eco,exceptions,14
+trb_top_eco,hold_slack_ns,0.039754
+trb_top_eco,max_delays_ns,8.695
+trb_top_eco,period_ns,8.695
+trb_top_eco,power_mw,98.9153
+trb_top_eco,setup_slack_ns,0.249648
+trb_top_eco,synth_cells,11828
+trb_top_eco,timed_endpoints,22941
+trb_top_eco,wire_length_um,1.80633e+06

@@ -103,6 +103,8 @@ start  = "$build/trb_slice/results/ihp-sg13g2/trb_slice/eco6/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
 except = ["clkbuf_4_0_0_u_fragment_fifo.g_entry[11].gclk", "clkbuf_4_0__f_u_fragment_fifo.g_entry[13].gclk",
           "clkbuf_4_0__f_u_fragment_fifo.g_entry[1].gclk", "clkbuf_4_1__f_u_fragment_fifo.g_entry[13].gclk",
-          "clkbuf_4_1__f_u_fragment_fifo.g_entry[1].gclk", "clkbuf_4_4__f_u_fragment_fifo.g_entry[6].gclk",
-          "clkbuf_4_5__f_u_fragment_fifo.g_entry[6].gclk", "clkbuf_5_9_0_clk_core_regs"]
+          "clkbuf_4_1__f_u_fragment_fifo.g_entry[1].gclk", "clkbuf_4_4_0_clk_bx_regs",
+          "clkbuf_4_4__f_u_fragment_fifo.g_entry[6].gclk", "clkbuf_4_5_0_clk_bx_regs",
+          "clkbuf_4_5__f_u_fragment_fifo.g_entry[6].gclk", "clkbuf_5_4_0_clk_bx_regs",
+          "clkbuf_5_8_0_clk_bx_regs", "clkbuf_5_9_0_clk_bx_regs", "clkbuf_5_9_0_clk_core_regs"]
 reason = "clock buffers crowding a hot spot are spread to free sites nearby"

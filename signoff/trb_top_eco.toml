@@ -8,7 +8,7 @@ patience = 4
 build = "build"
 # The slice's hand-off views (make slice-views); CI names the placed
 # slice's abstract instead
-slice = "build/trb_slice/views"
+slice = "build/trb_slice/views_ecoir"
 
 [files]
 synth = "$build/trb_top/results/ihp-sg13g2/trb_top/base/1_2_yosys.v"
@@ -111,11 +111,8 @@ names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
           "axi_wdata[31]", "axi_wstrb[0]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers sit on word addresses and are written whole; no writable register field reaches above bit 10"
 
-# IR-drop ECO on the signed-off database. The excepted names are the clock
-# buffers that the round reports as moved.
+# IR-drop ECO on the signed-off database. The round moves no clock buffer
+# in the top (run r22), so nothing is excepted.
 [frozen]
 start  = "$build/trb_top/results/ihp-sg13g2/trb_top/eco4/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
-except = ["clkbuf_4_1__f_u_event_side.u_builder.g_chain[0].entry_clk",
-          "clkbuf_4_1__f_u_event_side.u_builder.g_chain[1].entry_clk"]
-reason = "clock buffers crowding a hot spot are spread to free sites nearby"

@@ -58,9 +58,16 @@ slice-eco-ir: $(slice_ecoir_DIR)/6_eco_after.slow.spef
 # Top
 # ==============================================================================
 
-# The top reads the slice views named here, by default the slice's hand-off
-# views. Once the slice's ECO has views of its own, they are named here.
-top_ECOIR_SLICE_VIEWS ?= $(SLICE_VIEWS)
+# The slice's views after its ECO, written as the hand-off views are, for
+# the top's round and its sign-off
+SLICE_ECOIR_VIEWS = $(slice_WORK)/views_ecoir
+
+.PHONY: slice-ecoir-views
+slice-ecoir-views: slice-eco-ir
+	$(MAKE) --no-print-directory slice-views SLICE_FINAL_VARIANT=ecoir SLICE_VIEWS=$(SLICE_ECOIR_VIEWS) \
+	  SLICE_VIEWS_NEW=$(slice_WORK)/views_ecoir_new
+
+top_ECOIR_SLICE_VIEWS ?= $(SLICE_ECOIR_VIEWS)
 top_ECOIR_CALL = $(ORFS) DESIGN_CONFIG=flow/trb_top/config.mk WORK_HOME=$(top_WORK) TOP_OUTLINE=$(top_OUTLINE) \
   TOP_SLICE_VIEWS=$(abspath $(top_ECOIR_SLICE_VIEWS))
 
@@ -71,3 +78,62 @@ $(eval $(call eco_ir_round,top,trb_top,$$(top_FINAL),$$(top_ECOIR_CALL),$(TOP_EC
 
 .PHONY: top-eco-ir
 top-eco-ir: $(top_ecoir_DIR)/6_eco_after.slow.spef
+
+# ==============================================================================
+# After the ECO
+# ==============================================================================
+
+# Maps of the ECO databases from their sign-off runs, and flat timing and the
+# BIST run on their netlists
+IR_MAPS_ECO_WORK = $(BUILD)/checks/ir_maps_eco
+ECOIR_SLICE      = $(slice_ecoir_DIR)/6_final
+ECOIR_TOP        = $(top_ecoir_DIR)/6_final
+
+.PHONY: ir-maps-eco eco-ir-checks
+ir-maps-eco:
+	$(MAKE) --no-print-directory ir-maps IR_MAPS_WORK=$(IR_MAPS_ECO_WORK) \
+	  SLICE_FINAL=$(ECOIR_SLICE) top_FINAL=$(ECOIR_TOP) \
+	  'IR_MAPS_LEVELS=--level trb_slice_eco $(IR_MAPS_ECO_WORK)/trb_slice.geometry.csv $(ECOIR_SLICE).odb \
+	    --level trb_top_eco $(IR_MAPS_ECO_WORK)/trb_top.geometry.csv $(ECOIR_TOP).odb --stack trb_slice_eco trb_top_eco'
+
+eco-ir-checks:
+	status=0; \
+	$(MAKE) --no-print-directory flat-timing CHECK_WORK=$(BUILD)/checks_eco \
+	  CHECK_TOP_NETLIST=$(ECOIR_TOP)_diodes.v CHECK_SLICE_NETLIST=$(ECOIR_SLICE)_diodes.v \
+	  CHECK_TOP_SPEF=$(ECOIR_TOP).spef CHECK_SLICE_SPEF=$(ECOIR_SLICE).spef CHECK_PARASITICS=extracted || status=1; \
+	$(MAKE) --no-print-directory bist-gatesim BIST_WORK=$(BUILD)/bist_gatesim_eco \
+	  BIST_TOP_NETLIST=$(ECOIR_TOP).v BIST_SLICE_NETLIST=$(ECOIR_SLICE).v || status=1; \
+	exit $$status
+
+# Before and after: drop per rail, the ten worst places read again, slack per
+# mode and corner, and the frozen check's counts
+ECOIR_RUN ?= unnamed
+.PHONY: eco-ir-report
+eco-ir-report:
+	scripts/eco_ir_report.py --signoff $(BUILD)/signoff --before-maps $(CHECK_WORK)/ir_maps \
+	  --after-maps $(IR_MAPS_ECO_WORK) --level trb_slice trb_slice_eco --level trb_top trb_top_eco \
+	  --run $(ECOIR_RUN) > $(BUILD)/checks/eco_ir_report.txt; status=$$?; \
+	cat $(BUILD)/checks/eco_ir_report.txt; exit $$status
+
+# ==============================================================================
+# The whole IR ECO
+# ==============================================================================
+
+# On the build of make signoff: both rounds, their sign-off (the top's after
+# the slice's, whose verdict its LVS reads for the slice's GDS), the maps
+# before and after, flat timing and BIST on the ECO netlists, the before and
+# after record and the hand-off views
+.PHONY: eco-ir
+eco-ir:
+	status=0; \
+	$(MAKE) --no-print-directory slice-ecoir-views || exit 1; \
+	signoff run signoff/trb_slice_eco.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory top-eco-ir || exit 1; \
+	signoff run signoff/trb_top_eco.toml -D build=$(BUILD) -D slice=$(SLICE_ECOIR_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory ir-maps-eco || status=1; \
+	$(MAKE) --no-print-directory eco-ir-checks || status=1; \
+	$(MAKE) --no-print-directory eco-ir-report || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	echo "make eco-ir: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
+	exit $$status

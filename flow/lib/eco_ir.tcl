@@ -251,6 +251,13 @@ proc eco_ir_spread_clock_buffers {spots gap reach keep} {
 # each layer that their abstract uses.
 set ::eco_ir_bucket 10000
 
+# Cut layers and their spacing in um. A new stack keeps this distance from
+# every cut, its own net's included: stacks that overlapped one another or
+# the grid's own vias merged their cuts and broke the via width and spacing
+# rules (run r22, 43 Via1 to Via4 and 14 TopVia1 widths).
+set ::eco_ir_cut_layers  {Via1 Via2 Via3 Via4 TopVia1}
+set ::eco_ir_cut_spacing {Via1 0.22 Via2 0.22 Via3 0.22 Via4 0.22 TopVia1 0.42}
+
 proc eco_ir_keep_shape {layer net x0 y0 x1 y1} {
   set size $::eco_ir_bucket
   for {set bx [expr {$x0 / $size}]} {$bx <= $x1 / $size} {incr bx} {
@@ -272,6 +279,7 @@ proc eco_ir_touches {regions x0 y0 x1 y1} {
 
 proc eco_ir_collect_shapes {layers regions} {
   array unset ::eco_ir_shapes
+  set layers [concat $layers $::eco_ir_cut_layers]
   foreach layer $layers {
     set ::eco_ir_shapes($layer) [dict create]
   }
@@ -395,6 +403,7 @@ proc eco_ir_clear {layer net x0 y0 x1 y1 clearance} {
 # (the grid generator's patch for the upper via's enclosure)
 proc eco_ir_stack {vias} {
   set boxes [dict create]
+  set cut_boxes [dict create]
   foreach name $vias {
     set via [[ord::get_db_block] findVia $name]
     if {$via eq "NULL"} {
@@ -402,10 +411,19 @@ proc eco_ir_stack {vias} {
     }
     foreach part [$via getBoxes] {
       set layer [$part getTechLayer]
+      set box [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
       if {[$layer getType] eq "ROUTING"} {
-        dict lappend boxes [$layer getName] [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+        dict lappend boxes [$layer getName] $box
+      } elseif {[$layer getName] in $::eco_ir_cut_layers} {
+        dict lappend cut_boxes [$layer getName] $box
       }
     }
+  }
+  set cuts {}
+  dict for {layer list} $cut_boxes {
+    lappend cuts [list $layer [tcl::mathfunc::min {*}[lmap b $list {lindex $b 0}]] \
+      [tcl::mathfunc::min {*}[lmap b $list {lindex $b 1}]] [tcl::mathfunc::max {*}[lmap b $list {lindex $b 2}]] \
+      [tcl::mathfunc::max {*}[lmap b $list {lindex $b 3}]]]
   }
   set metal {}
   set patches {}
@@ -419,7 +437,7 @@ proc eco_ir_stack {vias} {
       lappend patches [list $layer $x0 $y0 $x1 $y1]
     }
   }
-  dict create vias $vias metal $metal patches $patches
+  dict create vias $vias metal $metal patches $patches cuts $cuts
 }
 
 # The grid's own stack of one width from Metal1 up to the layer with routing
@@ -442,11 +460,21 @@ proc eco_ir_grid_stack {width top} {
   eco_ir_stack $vias
 }
 
+# The stack's metal keeps its clearance from every shape on the checked
+# layers, its own net's too, so that no notch or merged pad forms
 proc eco_ir_stack_fits {stack net x y checked clearance} {
   foreach box [dict get $stack metal] {
     lassign $box layer x0 y0 x1 y1
     if {$layer in $checked
-        && ![eco_ir_clear $layer $net [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $clearance]} {
+        && ![eco_ir_clear $layer "" [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $clearance]} {
+      return 0
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box [dict get $stack cuts] {
+    lassign $box layer x0 y0 x1 y1
+    set spacing [expr {round([dict get $::eco_ir_cut_spacing $layer] * $dbu)}]
+    if {![eco_ir_clear $layer "" [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $spacing]} {
       return 0
     }
   }
@@ -464,7 +492,7 @@ proc eco_ir_add_stack {swire stack x y} {
     odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] \
       [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] DRCFILL
   }
-  foreach box [dict get $stack metal] {
+  foreach box [concat [dict get $stack metal] [dict get $stack cuts]] {
     lassign $box layer x0 y0 x1 y1
     eco_ir_keep_shape $layer $net [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
   }
@@ -506,6 +534,7 @@ proc eco_ir_add_fingers {net spot params} {
   set margin  [expr {round([dict get $params clearance] * $dbu)}]
   set step    [expr {round([dict get $params step] * $dbu)}]
   set checked [dict get $params checked]
+  set gap     [expr {round([dict get $::eco_ir_cut_spacing TopVia1] * $dbu)}]
   set name    [$net getName]
   lassign $spot sx0 sy0 sx1 sy1
 
@@ -576,6 +605,18 @@ proc eco_ir_add_fingers {net spot params} {
                 || $direction * ($x + $direction * $half - $edge) > $length} {
               continue
             }
+
+            # Stacks on one rail stay apart by their pads and a cut space
+            set overlaps 0
+            foreach other [concat $::eco_ir_stacks $placed] {
+              lassign $other ox oy - ohalf
+              if {$oy == $ry && abs($ox - $x) < $half + $ohalf + $gap} {
+                set overlaps 1
+              }
+            }
+            if {$overlaps} {
+              continue
+            }
             if {[eco_ir_stack_fits $stack $name $x $ry $checked $margin]} {
               lappend placed [list $x $ry $stack $half]
               break
@@ -597,7 +638,7 @@ proc eco_ir_add_fingers {net spot params} {
         foreach entry $placed {
           lassign $entry x y stack
           eco_ir_add_stack $swire $stack $x $y
-          lappend ::eco_ir_stacks [list $x $ry]
+          lappend ::eco_ir_stacks $entry
         }
         incr fingers
         incr stacks [llength $placed]

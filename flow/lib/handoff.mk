@@ -2,15 +2,15 @@
 # handoff.mk    Hand-off views of the block for the chip
 # ------------------------------------------------------------------------------
 
-# The views are built from the final database of each level. A later repair
-# round names its own variant in top_FINAL and SLICE_FINAL, and the views
-# follow it.
+# The views are built from each level's database after the IR ECO, with the
+# ECO sign-off's power run and IR maps (make slice-eco-ir top-eco-ir, the ECO
+# sign-off configurations, ir-maps-eco)
 HANDOFF         = $(BUILD)/handoff
 HANDOFF_LOGS    = $(HANDOFF)/logs
-HANDOFF_TOP     = $(top_FINAL)
-HANDOFF_SLICE   = $(SLICE_FINAL)
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/trb_top
-HANDOFF_IR_MAPS = $(CHECK_WORK)/ir_maps
+HANDOFF_TOP     = $(ECOIR_TOP)
+HANDOFF_SLICE   = $(ECOIR_SLICE)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/trb_top_eco
+HANDOFF_IR_MAPS = $(IR_MAPS_ECO_WORK)
 HANDOFF_PYTHON  = $(or $(PYTHON_EXE),python3)
 HANDOFF_STA     = sta -threads $(NUM_CORES) -no_init -no_splash -exit
 
@@ -45,9 +45,9 @@ handoff_step = > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1
 
 handoff:
 	@for file in $(HANDOFF_INPUTS); do \
-	  [ -f $$file ] || { echo "handoff: $$file is missing; make top-eco and slice-eco write it"; exit 1; }; \
+	  [ -f $$file ] || { echo "handoff: $$file is missing; make slice-eco-ir and top-eco-ir write it"; exit 1; }; \
 	done
-	@[ -d $(HANDOFF_IR_MAPS) ] || { echo "handoff: $(HANDOFF_IR_MAPS) is missing; make ir-maps writes the IR maps"; exit 1; }
+	@[ -d $(HANDOFF_IR_MAPS) ] || { echo "handoff: $(HANDOFF_IR_MAPS) is missing; make ir-maps-eco writes the IR maps"; exit 1; }
 	@[ -f $(HANDOFF_SIGNOFF)/report.json ] && [ -f $(HANDOFF_SIGNOFF)/activity/activity.tcl ] || \
 	  { echo "handoff: no power sign-off of the top in $(HANDOFF_SIGNOFF)"; exit 1; }
 	rm -rf $(HANDOFF)
