@@ -39,25 +39,10 @@
   }
  ],
  "bench": {
-  "top": "trb_tb",
+  "top": "trb_slice_tb",
   "files": [
-   "rtl/trb_accept_fifo.sv",
-   "rtl/trb_accept_path.sv",
-   "rtl/trb_axi_regs.sv",
-   "rtl/trb_bist_ctrl.sv",
-   "rtl/trb_broadcast.sv",
-   "rtl/trb_builder.sv",
-   "rtl/trb_busy_ctrl.sv",
-   "rtl/trb_derandomizer.sv",
-   "rtl/trb_event_side.sv",
-   "rtl/trb_readout.sv",
-   "rtl/trb_reset_ctrl.sv",
-   "rtl/trb_rule_check.sv",
-   "rtl/trb_sram_1p.sv",
-   "rtl/trb_sync.sv",
-   "rtl/trb_top.sv",
    "model/trb_model.sv",
-   "tb/trb_tb.sv"
+   "tb/trb_slice_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -67,14 +52,14 @@
   "plusargs": [
    "+test=full +seed=1",
    "+test=sparse +seed=2",
-   "+test=overlap +seed=3",
-   "+test=rules +seed=4",
-   "+test=backpressure +seed=5",
-   "+test=reset_bx +seed=6",
-   "+test=reset_core +seed=7",
-   "+test=reset_axi +seed=8",
-   "+test=reset_all +seed=9",
-   "+test=axi +seed=10",
+   "+test=chain +seed=3",
+   "+test=backpressure +seed=4",
+   "+test=abort +seed=5",
+   "+test=reset_core +seed=6",
+   "+test=reset_bx +seed=7",
+   "+test=mixed +seed=8",
+   "+test=bist_fault +seed=9",
+   "+test=bist_fault +seed=10",
    "+test=bist +seed=11",
    "+test=workload +seed=12"
   ]

@@ -28,7 +28,8 @@ sdc  = ["constraints/trb_slice.mbist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The top's derandomizer banks, which the slice's bench instantiates around it
+# The top's derandomizer banks, which the top-level bench instantiates around
+# the slice
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -77,6 +78,19 @@ modes     = ["shift"]
 input_ns  = [0.5, 12.0]
 output_ns = [0.0, 12.0]
 
+# The top-level bench, with the slice at dut.u_slice0 inside trb_top
+[[extra_bench]]
+top       = "trb_tb"
+files     = ["rtl/trb_accept_fifo.sv", "rtl/trb_accept_path.sv", "rtl/trb_axi_regs.sv", "rtl/trb_bist_ctrl.sv",
+             "rtl/trb_broadcast.sv", "rtl/trb_builder.sv", "rtl/trb_busy_ctrl.sv", "rtl/trb_derandomizer.sv",
+             "rtl/trb_event_side.sv", "rtl/trb_readout.sv", "rtl/trb_reset_ctrl.sv", "rtl/trb_rule_check.sv",
+             "rtl/trb_sram_1p.sv", "rtl/trb_sync.sv", "rtl/trb_top.sv", "model/trb_model.sv", "tb/trb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=full +seed=1", "+test=sparse +seed=2", "+test=overlap +seed=3", "+test=rules +seed=4",
+             "+test=backpressure +seed=5", "+test=reset_bx +seed=6", "+test=reset_core +seed=7",
+             "+test=reset_axi +seed=8", "+test=reset_all +seed=9", "+test=axi +seed=10", "+test=bist +seed=11",
+             "+test=workload +seed=12"]
+
 # Stuck read bits and March checks at the macro pins, which the main bench may
 # not reach. The probes are bound into the macro models.
 [[extra_bench]]
@@ -87,7 +101,8 @@ files     = ["rtl/trb_accept_fifo.sv", "rtl/trb_accept_path.sv", "rtl/trb_axi_re
              "rtl/trb_sram_1p.sv", "rtl/trb_sync.sv", "rtl/trb_top.sv", "model/trb_model.sv", "tb/trb_tb.sv",
              "tests/trb_macro_probe.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=bist_fault +seed=13", "+test=bist_fault +seed=14 +bist_fault=5:17:0"]
+plusargs  = ["+test=bist_fault +seed=13", "+test=bist_fault +seed=14 +bist_fault=5:17:0",
+             "+test=bist +seed=15 +bist_fault=10:23:1"]
 
 # Scan
 [[inserted]]
