@@ -121,15 +121,17 @@ slice-scan-sim: slice-place
 # rules, at the capacitance that sign-off reads at each corner. It reads the
 # final database of one variant and writes another, whose report and GDS
 # stages are the flow's own.
-# Sign-off extracts once with these rules and reads the same nominal
-# parasitics at every corner (run r17: equal capacitance on every net in its
-# slow, typical and fast files). The factors of 1.12 and 0.88 used up to r17
-# gave the rounds' fast corner 0.79 times that capacitance (extract.tcl
-# divided the fast factor by the slow one, as if adjust_rc compounded), so
-# the trunk to slice 3 read 52 ps early at fast, and the top's last round saw
-# +0.035 ns of hold where sign-off read -0.005 ns.
+# Sign-off extracts once with these rules and scales the capacitance by 1.12
+# at slow and 0.88 at fast through the SPEF's C_UNIT header, so the rounds,
+# the slice's views and the own timing checks read the same factors. Up to
+# r17 extract.tcl divided the fast factor by the slow one (0.79 at fast, the
+# trunk to slice 3 52 ps early, a top hold path +0.035 ns in the round and
+# -0.005 ns at sign-off). Runs r18 to r22 read the nominal capacitance at
+# both corners, on the mistaken reading that sign-off did (its files differ
+# only in that header); the slice's views were then 0.5 ns optimistic on the
+# acc_* paths at slow (run r22).
 KIT_RCX_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-ECO_CAP_FACTORS = slow 1.0 fast 1.0
+ECO_CAP_FACTORS = slow 1.12 fast 0.88
 
 # $(1) level prefix, $(2) design, $(3) variant read, $(4) its file that the
 # round waits for, $(5) variant written, $(6) repair settings
@@ -278,9 +280,11 @@ signoff: slice-views top-views
 FINAL_CHECKS = CHECK_TOP_NETLIST=$(top_FINAL).v CHECK_SLICE_NETLIST=$(SLICE_FINAL).v \
   CHECK_TOP_SPEF=$(top_FINAL).spef CHECK_SLICE_SPEF=$(SLICE_FINAL).spef CHECK_PARASITICS=extracted
 
-# Timing reads the extraction's netlist, which keeps the antenna diodes
+# Timing reads the extraction's netlist, which keeps the antenna diodes, and
+# each corner's extraction at sign-off's capacitance (@CORNER@ in the file)
 FLAT_CHECKS = CHECK_TOP_NETLIST=$(top_FINAL)_diodes.v CHECK_SLICE_NETLIST=$(SLICE_FINAL)_diodes.v \
-  CHECK_TOP_SPEF=$(top_FINAL).spef CHECK_SLICE_SPEF=$(SLICE_FINAL).spef CHECK_PARASITICS=extracted
+  CHECK_TOP_SPEF=$(top_FINAL_DIR)/6_eco_after.@CORNER@.spef \
+  CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/6_eco_after.@CORNER@.spef CHECK_PARASITICS=extracted
 
 # ==============================================================================
 # Documentation picture
@@ -383,14 +387,15 @@ sram-assertion-check:
 	tests/cases/sram_assertion.sh $(CHECK_WORK)/sram_assertion
 
 # Setup and hold of the flat block in every mode, one corner a session
-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
+flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(subst @CORNER@,slow,$(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF))
 	mkdir -p $(CHECK_WORK)/flat_timing
 	status=0; \
 	for mode in func shift mbist; do \
 	  for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=$(CHECK_PARASITICS) \
 	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-	    FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+	    FLAT_TOP_SPEF=$(subst @CORNER@,$$corner,$(CHECK_TOP_SPEF)) \
+	    FLAT_SLICE_SPEF=$(subst @CORNER@,$$corner,$(CHECK_SLICE_SPEF)) \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	      > $(CHECK_WORK)/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
 	    grep -E "^(mode|FLAT)|^Error" $(CHECK_WORK)/flat_timing/$$mode.$$corner.log; \

@@ -10,7 +10,7 @@ The plan was checked against the requirements by working concrete cases through
 it, at the limits, on errors and at mode changes, and by recomputing its
 budgets. Each finding below was shown with a failing case. Findings R1 to R12
 concern the plan. S1 to S4 were found later in the details of the interfaces,
-and F1 to F10 while the design was built, placed, tested and closed. C1 to C8 were
+and F1 to F11 while the design was built, placed, tested and closed. C1 to C8 were
 found in the routed levels of runs r13 and r15.
 Every fix is part of the Monywa-TRB specification and interface, and a finding
 stays open until the test or run that covers it passes. The review was made at
@@ -241,15 +241,20 @@ named by their ``+test`` value, flow runs by their make target.
      - run r05, every ``+test`` run
    * - F7
      - The repair rounds timed other parasitics than sign-off
-     - Sign-off reads one nominal extraction at every corner. The rounds
-       scaled it to 1.12 at slow and, by an error in ``extract.tcl``, to 0.79
-       at fast, so at fast the clk_bx trunk to slice 3 read 52 ps early and
-       the last top round took as met (+0.035 ns) a hold path that sign-off
+     - Sign-off extracts once and scales the capacitance by 1.12 at slow and
+       0.88 at fast through the SPEF's ``C_UNIT`` header. The rounds scaled
+       it to 1.12 at slow and, by an error in ``extract.tcl``, to 0.79 at
+       fast, so at fast the clk_bx trunk to slice 3 read 52 ps early and the
+       last top round took as met (+0.035 ns) a hold path that sign-off
        failed by 5 ps (r17).
      - high
-     - The rounds and the slice's views read the nominal extraction at both
-       corners, and the top repairs slew and capacitance with a 20% margin.
-     - run r19 (the top's hold and slew pass), r20
+     - ``extract.tcl`` gives each corner its own factor. The fix first set
+       both factors to 1.0, on the mistaken reading that sign-off's three
+       files, equal but for that header, were nominal (runs r18 to r22; see
+       F11); the factors are now 1.12 and 0.88, and the top repairs slew and
+       capacitance with a 20% margin.
+     - run r19 (the top's hold and slew pass), r20; the files of run r22
+       equal sign-off's at slow within 0.001%
    * - F8
      - The top's Liberty came from its first repair round
      - ``make top-views`` read the database of the first of three rounds, so
@@ -285,6 +290,24 @@ named by their ``+test`` value, flow runs by their make target.
        stack's metal and cuts keep their clearance from every shape, its own
        net's included. The slice ECO's DRC then passes.
      - ``signoff/trb_slice_eco.toml`` (drc), run r22
+   * - F11
+     - The slice's views and the own timing checks read nominal parasitics
+     - With the factors of F7 at 1.0, the slice's slow and fast views, flat
+       timing, the boundary comparison and the hand-off model all read the
+       nominal extraction, while sign-off reads 1.12 and 0.88 times it. On
+       run r22's databases the acc_* paths into the slices meet setup at
+       slow by 0.704 ns in flat timing at nominal and by 0.192 ns at
+       sign-off's capacitance; the top through the nominal views (the
+       boundary comparison) read 0.688 ns.
+     - high
+     - The factors are 1.12 and 0.88 again, flat timing and the hand-off
+       read each corner's own extraction, and the hand-off gives a SPEF per
+       corner. On run r22 with views at those factors the boundary
+       comparison reads acc_* setup 0.173 ns against flat 0.192 ns, flat
+       timing passes in every mode (clk_bx hold +0.013 ns at fast, clk_core
+       setup +0.072 ns at slow), and the top's ECO sign-off is run against
+       those views. A whole run at the corrected factors is still to come.
+     - run r22
    * - C1
      - The top's ``clk_core`` tree was not designed
      - Run r12 measured ``clk_core`` at the top's registers from 4.82 to 6.43

@@ -11,18 +11,18 @@ Monywa-TRB integration notes
 ============
 
 These notes give what a chip team needs to place, power, clock, constrain
-and test the block. Every figure names the run that made it: run r17 for
-the top level ``trb_top`` (its last repair round) and run r16 for the slice
-``trb_slice`` (its fifth repair round). A figure that follows from the
+and test the block. Every figure names the run that made it: run r22 for
+the top level ``trb_top`` and for the slice ``trb_slice``, on the databases
+that each level's IR ECO wrote. A figure that follows from the
 constraints or the RTL names that source instead. The function, ports and
 registers are given in the Monywa-TRB specification and the Monywa-TRB
 interface, and this document does not repeat them.
 
-``make handoff`` writes the views below from the final databases of both
+``make handoff`` writes the views below from the IR ECO databases of both
 levels into the hand-off folder, with a ``summary.txt`` that lists the pins,
 the views with their sizes and the checks. The views are rebuilt from
-whatever databases the repair rounds last wrote, so the figures here can be
-refreshed by running it again.
+whatever databases the IR ECO of each level last wrote, so the figures here
+can be refreshed by running it again.
 
 ====================  ==========================================================
 View                  Content
@@ -33,9 +33,11 @@ View                  Content
                       taps, obstructions
 ``trb_top.v``         netlist without fill cells. It keeps the antenna diodes,
                       whose pins the extraction names.
-``trb_top.spef``      extraction of the top with the kit's rules, nominal
-``trb_slice.v``,      the same two views of the slice, for flat timing
-``trb_slice.spef``
+``trb_top_C.spef``    extraction of the top with the kit's rules for C =
+                      ``slow``, ``typ`` and ``fast``, at the capacitance
+                      sign-off reads there (1.12, 1 and 0.88 times nominal)
+``trb_slice.v``,      the same views of the slice, for flat timing
+``trb_slice_C.spef``
 ``trb_top.MODE.sdc``  constraints of ``func``, ``shift`` and ``mbist``, resolved
                       on the routed block so that each file stands alone
 ``trb_top_C.lib``     timing model for C = ``slow``, ``typ`` and ``fast``
@@ -43,9 +45,10 @@ View                  Content
 ``ir_maps/``          static drop maps of the power sign-off runs
 ====================  ==========================================================
 
-The slices inside ``trb_top.v`` and ``trb_top.spef`` are instances of
+The slices inside ``trb_top.v`` and ``trb_top_C.spef`` are instances of
 ``trb_slice``. For flat timing, read ``trb_slice.v`` with the top's netlist
-and ``trb_slice.spef`` under each of ``u_slice0`` to ``u_slice3``.
+and the corner's ``trb_slice_C.spef`` under each of ``u_slice0`` to
+``u_slice3``.
 
 =====================
 2. Outline and pins
@@ -54,17 +57,19 @@ and ``trb_slice.spef`` under each of ``u_slice0`` to ``u_slice3``.
 2.1 Outline
 -----------
 
-The die of run r17 is 6,147.84 x 1,334.34 um with its origin at the
+The die of run r22 is 6,147.84 x 1,334.34 um with its origin at the
 south-west corner. The drawn layout reaches 0.24 um beyond the die on the
-west and east sides (well and implant of the edge fill cells) and 0.63 um
-beyond it on the south and north sides (TopMetal1 via landings of the grid).
-The placement grid of the chip must leave that margin and the kit's spacing
-to it.
+west and east sides (well and implant of the edge fill cells), 0.63 um
+beyond it on the north side (TopMetal1 via landings of the grid) and
+2.00 um beyond it on the south side (the ends of three VSS straps on
+TopMetal1 that the IR ECO added, at x = 1,441.52, 3,606.32 and
+3,643.76 um). The placement grid of the chip must leave that margin and
+the kit's spacing to it.
 
 2.2 Signal pins
 ---------------
 
-All 842 signal pins sit on three edges, as counted in run r17's database
+All 842 signal pins sit on three edges, as counted in run r22's database
 below. The pins are 0.2 um wide and reach 1 um into the block. No signal
 pin is on the east edge.
 
@@ -114,17 +119,17 @@ y (um)                 Ports
 -------------------
 
 Most inputs present a few femtofarads (the timing model's median pin
-capacitance is 3.7 fF at the slow corner of run r17). A few ports drive a
+capacitance is 3.8 fF at the slow corner of run r22). A few ports drive a
 long wire from the west edge before their first buffer, and the model
 gives them the wire's capacitance. The largest are listed below.
 
 ====================================================  ================
 Ports                                                 Capacitance (pF)
 ====================================================  ================
-``scan_out[8]``, ``scan_out[9]``, ``scan_in[7]``      0.252 to 0.254
-``scan_in[8]``, ``scan_out[11]``, ``scan_in[9]``      0.208 to 0.243
-other scan ports of slice 1 (7 to 13)                 0.104 to 0.173
-``trg_bx[4]``                                         0.100
+``scan_in[7]``, ``scan_out[9]``                       0.285 to 0.308
+``scan_out[11]``, ``scan_out[12]``, ``scan_out[13]``  0.231 to 0.240
+other scan ports of slice 1 (7 to 13)                 0.113 to 0.207
+``trg_bx[2]``, ``trg_bx[5]``, ``trg_bx[8]``           0.103 to 0.109
 ====================================================  ================
 
 =========
@@ -138,7 +143,7 @@ The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters
 at six TopMetal2 taps, three on the north side and three on the south side,
 over the top column and over the channels between slices 0 and 1 and
 between slices 2 and 3 (Monywa-TRB specification, section 9.3). The taps of
-run r17 are given below. Each lies on the rail's outermost TopMetal2 strap,
+run r22 are given below. Each lies on the rail's outermost TopMetal2 strap,
 right above a TopMetal1 strap of the same rail, and each is 8 um high.
 
 ====  =====  ======================  ==============  ==========
@@ -174,25 +179,26 @@ edge, and the same holds for the south VDD taps.
 3.2 Current
 -----------
 
-The power sign-off of run r17 gives 98.91 mW at the typical corner on the
-power-virus run, with each slice at the 18.41 mW of its own run (r16). That
+The power sign-off of run r22 gives 98.92 mW at the typical corner on the
+power-virus run, with each slice at the 18.40 mW of its own run (r22). That
 is 82.4 mA through each rail, and 103.0 mA at 1.25 times the power, the
 margin the drop limit is set at (Monywa-TRB specification, section 7.4).
-The BIST run draws 80.89 mW (67.4 mA) in run r17.
+The BIST run draws 80.86 mW (67.4 mA) on run r22's top before its IR ECO
+(database ``eco4``).
 
-The sign-off's drop analysis of run r17 fed each rail at all 62 of its
+The sign-off's drop analysis of run r22 fed each rail at all 62 of its
 TopMetal2 pin shapes, the six taps and the 56 strap ends, and found
-0.149% (1.78 mV) on VDD and 0.148% (1.77 mV) on VSS. The currents of its
+0.149% (1.78 mV) on VDD and 0.136% (1.64 mV) on VSS. The currents of its
 solution that leave each tap add up as the table below gives. The strap
 ends carried the rest, 58.5 mA of VDD's 82.4 mA and 58.9 mA of VSS's.
 
 ====  =====  ======  ========  ========
 Rail  Side   x 480   x 2,270   x 4,848
 ====  =====  ======  ========  ========
-VDD   north  1.23    6.16      4.12
-VDD   south  0.99    7.00      4.46
-VSS   north  1.17    5.94      3.99
-VSS   south  0.91    6.98      4.50
+VDD   north  1.23    6.19      4.14
+VDD   south  0.97    6.97      4.45
+VSS   north  1.18    5.97      4.01
+VSS   south  0.91    6.94      4.50
 ====  =====  ======  ========  ========
 
 Currents are in mA, by tap position (x in um, rounded). The drop with the
@@ -207,8 +213,10 @@ drop limit of 24 mV per rail at 1.25 times the power-virus power is spent
 inside the block, measured from its pins: 15 mV in the top and 9 mV in a
 slice (Monywa-TRB specification, section 7.4). The chip's own drop up to
 the pins is outside that limit and must be budgeted by the chip. Fed at the
-six taps alone, the block's drop is not yet known; fed at the strap ends as
-well, it is the figure of section 3.2. The chip's straps must not cross the
+six taps alone, the block's drop is not yet known. Fed at the strap ends as
+well, the top's own drop is the figure of section 3.2, and at 1.25 times the
+power, with a slice's own drop added at its worst place, the block reaches
+2.27 mV (slice 1, VDD; run r22 after the IR ECO). The chip's straps must not cross the
 block on any layer (section 9).
 
 ==========
@@ -243,27 +251,28 @@ no hold check. Hold margin is 50 ps for every clock, and the derates are
 4.2 Insertion delay
 -------------------
 
-The sign-off of run r17 gives the mean clock arrival at the top's own
-registers, from the port, in the table below.
+The sign-off of run r22 gives the mean clock arrival at the top's own
+registers, from the port, in the table below. The top's clock tree is the
+one built in run r20.
 
 =============  ==========  =========  ==========
 Clock          slow (ns)   typ (ns)   fast (ns)
 =============  ==========  =========  ==========
-``clk_core``   4.708       3.046      2.088
-``clk_axi``    4.385       2.887      2.021
-``clk_bx``     3.703       2.421      1.688
+``clk_core``   4.550       2.945      2.015
+``clk_axi``    4.326       2.816      1.949
+``clk_bx``     3.685       2.425      1.697
 =============  ==========  =========  ==========
 
 The timing model gives the earliest and latest arrival at the registers,
 slices included, as the clock-tree arcs of each clock pin, without derates
-and at a clock with no slew (run r17).
+and at a clock with no slew (run r22).
 
 =============  =====================  =====================
 Clock          slow, min to max (ns)  fast, min to max (ns)
 =============  =====================  =====================
-``clk_core``   3.851 to 4.658         1.919 to 2.264
-``clk_axi``    4.179 to 4.205         2.082 to 2.108
-``clk_bx``     2.941 to 3.860         1.542 to 1.937
+``clk_core``   3.693 to 4.800         1.859 to 2.291
+``clk_axi``    4.119 to 4.142         2.011 to 2.020
+``clk_bx``     2.885 to 3.856         1.531 to 1.942
 =============  =====================  =====================
 
 ===================
@@ -367,9 +376,9 @@ again.
 Every flip-flop of the block is on a scan chain, with one clock per chain.
 ``test_mode`` = 1 puts the clock gates' test enables on, and ``scan_en`` = 1
 selects the scan inputs; both are 0 in ``func`` and ``mbist``. The chains
-below are those of run r17 (top) and run r16 (slice). In run r17's netlist
-``scan_in[7s + k]`` reaches chain k of slice s, so ports 0 to 27 belong to
-the slices and ports 28 to 34 to the top's own logic.
+below are those of run r22's IR ECO netlists of the top and the slice. In
+the top's netlist ``scan_in[7s + k]`` reaches chain k of slice s, so ports
+0 to 27 belong to the slices and ports 28 to 34 to the top's own logic.
 
 =================  ==========  ================  =======================
 Ports              Clock       Flip-flops        Chains
@@ -409,10 +418,10 @@ test as follows, with the registers of the Monywa-TRB interface, section 4.
 #. Write ``CTRL`` = 1 to let accepts in again.
 
 The test takes 20,496 core cycles plus the ``clk_bx`` handshake (derived
-in the specification). In the bench's BIST run of run r17's sign-off it
+in the specification). In the bench's BIST run of run r22's sign-off it
 lasted from 42,158.7 ns to 220,858.3 ns, 178.7 us. It runs in mode
-``mbist`` at the clocks of ``func``, and draws 80.89 mW at the typical
-corner (run r17), below the power virus.
+``mbist`` at the clocks of ``func``, and draws 80.86 mW at the typical
+corner (run r22, on the top before its IR ECO), below the power virus.
 
 =================
 8. Timing model
@@ -422,8 +431,10 @@ corner (run r17), below the power virus.
 -----------
 
 Each model is written from the flat block, the top and slice netlists with
-their extractions, in a session that loads only its corner's Liberty. All
-three read the nominal extraction, as sign-off does.
+their extractions, in a session that loads only its corner's Liberty. Each
+reads its corner's extraction at the capacitance that sign-off reads there:
+1.12 times the nominal at slow, 0.88 times it at fast, the nominal at
+typical.
 
 ==================  ==========================  =========================
 Model               Cells                       SRAM macros
@@ -443,21 +454,20 @@ which the chip adds.
 ------------------------------
 
 ``make handoff`` times every port both ways, with the model alone and flat
-with both levels' netlists and extractions, under the same port
-constraints, and fails when a group of ports differs by more than 50 ps in
-worst setup or hold slack. For run r17 (top) and r16 (slice), in ``func``
-and ``mbist`` at the slow and fast corners, every group agrees within
-6 ps. Single ports differ by more at the long scan ports of section 2.3,
-where the model lumps the wire into the pin. The model sees the data of
-``scan_in[7]`` late, 78 ps worse in setup and 72 ps better in hold at
-slow, 53 ps and 43 ps at fast, and that of ``trg_bx[4]`` 22 ps late at
-slow. A model written from the placed
-database fails the comparison in 17 of the 18 judged groups at slow and
-in all 18 at fast.
+with both levels' netlists and extractions, under the same port constraints,
+and fails when a group of ports differs by more than 50 ps in worst setup or
+hold slack. For run r22's IR ECO databases, in ``func`` and ``mbist`` at the
+slow and fast corners, every group agrees within 14 ps. Single ports differ
+by more only at ``scan_in[7]``, the longest of the scan ports of section
+2.3, where the model lumps the wire into the pin: the model sees its data
+110 ps worse in setup and 100 ps better in hold at slow, and 57 ps worse in
+setup at fast. A model written from the placed database of run r17 failed
+the comparison in 17 of the 18 judged groups at slow and in all 18 at fast.
 
-Run r17's sign-off misses hold by 5 ps at the fast corner on one path from
-the input ``bx_obj[412]`` to slice 3. The path starts at a port, so the
-model's hold check of that input includes it.
+Run r22's sign-off meets hold by 40 ps at the fast corner, on paths into
+the column's SRAMs. Its closest path from a port, from the input
+``bx_obj[314]`` to slice 2, meets hold by 79 ps. The path starts at a
+port, so the model's hold check of that input includes it.
 
 8.3 What the model leaves out
 -----------------------------

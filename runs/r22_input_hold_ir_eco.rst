@@ -86,7 +86,7 @@ moved no clock buffer.
      - ``SIGNOFF PASS`` (31 checks, against the ECO slice's views)
    * - Setup, slow (ns)
      - +0.072 (+0.073 before)
-     - +0.250 (+0.250 before)
+     - +0.250 (+0.250 before), nominal slice views; see below
    * - Hold, fast (ns)
      - +0.013 (+0.012 before)
      - +0.040 (+0.040 before)
@@ -125,6 +125,43 @@ power (slice 1, VDD) against 24 mV.
 On the ECO netlists, flat timing passes in every mode at slow and fast, and
 the BIST run over AXI passes on all 20 macros, and with a stuck read bit at
 macro 6 reads ``BIST_FAIL`` 00040, that macro alone.
+
+Slice views at sign-off's capacitance
+=====================================
+
+Sign-off scales its one extraction by 1.12 at slow and 0.88 at fast (the
+SPEF's ``C_UNIT``), while the slice's views above were written at the
+nominal capacitance (review F11). The views of both slice databases were
+written again from their extraction at those factors (files equal to
+sign-off's within 0.001%), and the top's sign-off runs before and after the
+ECO were repeated against them, without and with ``--record``:
+
+.. list-table:: Top sign-off against slice views at sign-off's capacitance
+   :header-rows: 1
+
+   * - Figure
+     - trb_top (before the ECO)
+     - trb_top_eco
+   * - Verdict
+     - ``SIGNOFF PASS`` (31 checks)
+     - ``SIGNOFF PASS`` (31 checks)
+   * - Setup, slow (ns)
+     - +0.173 (+0.250 with the nominal views)
+     - +0.173
+   * - Hold, fast (ns)
+     - +0.040
+     - +0.040
+
+The worst setup path now runs into the slices on acc_*. The boundary
+comparison with those views and flat timing at the same factors agree
+within 19 ps (acc_* setup at slow 0.173 ns through the views, 0.192 ns
+flat), and flat timing of the ECO netlists at sign-off's capacitance passes
+in every mode (clk_bx hold +0.013 ns at fast, clk_core setup +0.072 ns at
+slow). ``make handoff`` was run again with a SPEF per corner at those
+factors: every port group of the model within 14 ps of flat timing, and
+``scan_in[7]`` alone over 50 ps as a single port (110 ps at slow). The
+report ``r22_ir_eco_report.txt`` and ``r22_handoff_summary.txt`` are of
+these runs.
 
 Not run
 =======

@@ -73,7 +73,7 @@ trb_top_eco,hold_slack_ns,0.039754
 trb_top_eco,max_delays_ns,8.695
 trb_top_eco,period_ns,8.695
 trb_top_eco,power_mw,98.9153
-trb_top_eco,setup_slack_ns,0.249648
+trb_top_eco,setup_slack_ns,0.172976
 trb_top_eco,synth_cells,11828
 trb_top_eco,timed_endpoints,22941
 trb_top_eco,wire_length_um,1.80633e+06

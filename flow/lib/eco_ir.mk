@@ -100,7 +100,8 @@ eco-ir-checks:
 	status=0; \
 	$(MAKE) --no-print-directory flat-timing CHECK_WORK=$(BUILD)/checks_eco \
 	  CHECK_TOP_NETLIST=$(ECOIR_TOP)_diodes.v CHECK_SLICE_NETLIST=$(ECOIR_SLICE)_diodes.v \
-	  CHECK_TOP_SPEF=$(ECOIR_TOP).spef CHECK_SLICE_SPEF=$(ECOIR_SLICE).spef CHECK_PARASITICS=extracted || status=1; \
+	  CHECK_TOP_SPEF=$(top_ecoir_DIR)/6_eco_after.@CORNER@.spef \
+	  CHECK_SLICE_SPEF=$(slice_ecoir_DIR)/6_eco_after.@CORNER@.spef CHECK_PARASITICS=extracted || status=1; \
 	$(MAKE) --no-print-directory bist-gatesim BIST_WORK=$(BUILD)/bist_gatesim_eco \
 	  BIST_TOP_NETLIST=$(ECOIR_TOP).v BIST_SLICE_NETLIST=$(ECOIR_SLICE).v || status=1; \
 	exit $$status

@@ -28,11 +28,15 @@ HANDOFF_KIT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 
 # The final files are named in the recipes, since this fragment is read
 # before the level fragments that set top_FINAL
-HANDOFF_INPUTS = $(HANDOFF_TOP).odb $(HANDOFF_TOP).gds $(HANDOFF_TOP).spef \
-  $(HANDOFF_SLICE).gds $(HANDOFF_SLICE).spef
+HANDOFF_INPUTS = $(HANDOFF_TOP).odb $(HANDOFF_TOP).gds $(HANDOFF_SLICE).gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_spef,$(HANDOFF_TOP),$(corner)) \
+    $(call handoff_corner_spef,$(HANDOFF_SLICE),$(corner)))
 
-HANDOFF_FLAT = HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)_diodes.v HANDOFF_TOP_SPEF=$(HANDOFF_TOP).spef \
-  HANDOFF_SLICE_NETLIST=$(HANDOFF_SLICE)_diodes.v HANDOFF_SLICE_SPEF=$(HANDOFF_SLICE).spef
+# Each corner's extraction at sign-off's capacitance: the rounds' files at
+# slow and fast, the nominal one at typical
+HANDOFF_FLAT = HANDOFF_TOP_NETLIST=$(HANDOFF)/trb_top.v HANDOFF_SLICE_NETLIST=$(HANDOFF)/trb_slice.v
+handoff_spefs = HANDOFF_TOP_SPEF=$(HANDOFF)/trb_top_$(1).spef HANDOFF_SLICE_SPEF=$(HANDOFF)/trb_slice_$(1).spef
+handoff_corner_spef = $(if $(filter typ,$(2)),$(1).spef,$(dir $(1))6_eco_after.$(2).spef)
 
 .PHONY: handoff handoff-compare
 
@@ -68,20 +72,22 @@ handoff:
 	# Netlists and extractions of both levels, for flat timing. Fill cells are
 	# left out; the antenna diodes stay, since the extractions name their pins.
 	cp $(HANDOFF_TOP)_diodes.v $(HANDOFF)/trb_top.v
-	cp $(HANDOFF_TOP).spef $(HANDOFF)/trb_top.spef
 	cp $(HANDOFF_SLICE)_diodes.v $(HANDOFF)/trb_slice.v
-	cp $(HANDOFF_SLICE).spef $(HANDOFF)/trb_slice.spef
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call handoff_corner_spef,$(HANDOFF_TOP),$(corner)) $(HANDOFF)/trb_top_$(corner).spef && \
+	  cp $(call handoff_corner_spef,$(HANDOFF_SLICE),$(corner)) $(HANDOFF)/trb_slice_$(corner).spef &&) true
 
 	# Constraints of each mode, resolved so that they stand alone
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/trb_top.$$mode.sdc $(HANDOFF_FLAT) \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/trb_top.$$mode.sdc $(HANDOFF_FLAT) $(call handoff_spefs,slow) \
 	    $(HANDOFF_STA) flow/lib/handoff_sdc.tcl $(call handoff_step,sdc_$$mode); \
 	done
 
 	# Timing model, one corner a session
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$(HANDOFF_MODEL_MODE) HANDOFF_LIB=$(HANDOFF)/trb_top_$$corner.lib \
-	  $(HANDOFF_FLAT) $(HANDOFF_STA) flow/lib/handoff_liberty.tcl $(call handoff_step,liberty_$$corner); \
+	  $(HANDOFF_FLAT) $(call handoff_spefs,$$corner) \
+	  $(HANDOFF_STA) flow/lib/handoff_liberty.tcl $(call handoff_step,liberty_$$corner); \
 	done
 
 	# Power-virus activity and the window it was counted over
@@ -121,8 +127,8 @@ handoff-compare:
 	    for view in flat model; do \
 	      MODEL_VIEW=$$view MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_LIMIT=$(MODEL_LIMIT) \
 	      MODEL_WORK=$(HANDOFF_COMPARE_WORK) MODEL_LIB=$(HANDOFF_COMPARE_LIBS)/trb_top_$$corner.lib \
-	      MODEL_TOP_NETLIST=$(HANDOFF)/trb_top.v MODEL_TOP_SPEF=$(HANDOFF)/trb_top.spef \
-	      MODEL_SLICE_NETLIST=$(HANDOFF)/trb_slice.v MODEL_SLICE_SPEF=$(HANDOFF)/trb_slice.spef \
+	      MODEL_TOP_NETLIST=$(HANDOFF)/trb_top.v MODEL_TOP_SPEF=$(HANDOFF)/trb_top_$$corner.spef \
+	      MODEL_SLICE_NETLIST=$(HANDOFF)/trb_slice.v MODEL_SLICE_SPEF=$(HANDOFF)/trb_slice_$$corner.spef \
 	      $(HANDOFF_STA) flow/lib/handoff_compare.tcl \
 	        > $(HANDOFF_COMPARE_WORK)/$$view.$$mode.$$corner.log 2>&1 || status=1; \
 	      grep -E "^MODEL" $(HANDOFF_COMPARE_WORK)/$$view.$$mode.$$corner.log; \

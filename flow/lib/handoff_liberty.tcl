@@ -37,7 +37,7 @@ if {[llength [get_cells -quiet u_slice0/*]] == 0} {
 # Parasitics
 # ==============================================================================
 
-# Sign-off reads the same nominal extraction at every corner
+# The corner's own extraction, at the capacitance sign-off reads there
 read_spef $::env(HANDOFF_TOP_SPEF)
 foreach slice $slices {
   read_spef -path $slice $::env(HANDOFF_SLICE_SPEF)

@@ -157,7 +157,8 @@ def summary(args):
             fail(f"{lib} has no nominal conditions")
         out.append(f"{lib.name:20s} {float(values['nom_voltage'].group(1)):.2f} V, "
                    f"{float(values['nom_temperature'].group(1)):g} C, written in mode {args.mode}")
-    out.append("Every corner reads the nominal extraction, as sign-off does.")
+    out.append("Each corner reads its own extraction at sign-off's capacitance: 1.12 times the nominal at slow,")
+    out.append("0.88 times it at fast, the nominal at typical.")
     out.append("")
 
     out += ["Checks", ""]
