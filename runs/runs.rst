@@ -221,6 +221,26 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 409,699 / 350,887
      - both levels SIGNOFF PASS; flat timing 19 ps short on one clk_bx path
+   * - r21
+     - slice / top
+     - make signoff from a clean checkout (c71d245), 4 h 05 min
+     - +0.028 / +0.114
+     - 0.000
+     - +0.012 / +0.045
+     - 0
+     - 0
+     - 409,701 / 350,892
+     - every check passed; the top's sign-off reads nominal slice views
+   * - r22
+     - slice / top
+     - r20 carried on: top input-hold round, IR ECO on both levels, views at sign-off's capacitance
+     - +0.072 / +0.173
+     - 0.000
+     - +0.013 / +0.040
+     - 0
+     - 0
+     - 409,699 / 353,206
+     - ECO configurations SIGNOFF PASS; slice drop 0.60 to 0.36 mV, top's worst not cleared
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -229,7 +249,8 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r10_top_routed.rst``, ``r11_slice_signoff.rst``, ``r12_top_signoff.rst``,
 ``r13_slice_eco.rst``, ``r14_top_eco_signoff.rst``, ``r15_top_hold_round.rst``,
 ``r16_slice_rebuilt.rst``, ``r17_top_clock_design.rst``,
-``r18_release_attempt.rst``, ``r19_clean_signoff.rst``, ``r20_closure.rst``.
-In r09 and r11 to r20, WNS, TNS and hold are the sign-off run's, on extracted
+``r18_release_attempt.rst``, ``r19_clean_signoff.rst``, ``r20_closure.rst``,
+``r21_clean_signoff.rst``, ``r22_input_hold_ir_eco.rst``.
+In r09 and r11 to r22, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.
