@@ -321,10 +321,13 @@ named by their ``+test`` value, flow runs by their make target.
        slice 0 and slice 3, with equal branches to the slice pins and the
        column's trees leaving at the root, and a delay line matching the
        column's mean to the slices'. Skew over all registers 0.383 ns at
-       the tree stage of r17 and 0.686 ns in r20 (target 0.35 ns, missed;
-       open), clock-pin slew at most 0.116 ns, hold cells 3,381 to 275
-       (r17) and 400 (r20).
-     - ``make top-clocks``, runs r17 and r20
+       the tree stage of r17, 0.686 ns in r20 and 0.437 ns in r21 on
+       clk_core, 0.677 ns on clk_bx in r21 (target 0.35 ns, missed; open).
+       A slice's own registers spread 0.42 ns on clk_core and 0.66 ns on
+       clk_bx at slow, so the target needs the slices' trees reworked.
+       Clock-pin slew at most 0.116 ns, hold cells 3,381 to 275 (r17), 400
+       (r20) and 453 (r21).
+     - ``make top-clocks``, runs r17, r20 and r21
    * - C2
      - The slice's timing model disagreed with flat timing
      - Flat timing (r15) failed ``clk_core`` setup by 1.020 ns on ``acc_*``
@@ -340,7 +343,8 @@ named by their ``+test`` value, flow runs by their make target.
        derates over input transitions of 0 to 4 ns. Flat timing reads the
        netlists with their diodes and fails on partial annotation.
      - ``make boundary-compare`` (fails on the placed abstract and on the
-       r15 views), runs r16 and r17
+       r15 views), runs r16, r17 and r21; at sign-off's capacitance r22
+       (F11)
    * - C3
      - The slice's BIST compare sat behind the macro select
      - Run r13 missed setup by 0.033 ns from ``u_bist.macro[1]`` to
