@@ -91,6 +91,12 @@ this run). The slice's own sign-off and the top's own parasitics are
 sign-off's; the top's sign-off reads the slice through views that are
 optimistic at slow on the acc_* paths (0.5 ns on run r22's databases).
 The top's sign-off was therefore run again on this build against slice
-views written at sign-off's capacitance, with its own output folder; its
-result is in the README. The IR ECO, BIST on the final netlists and the
-hand-off views were not run on this build.
+views written at sign-off's capacitance (from the run's slice database and
+its extraction with ``C_UNIT`` 1.12 and 0.88), with its own output folder:
+``SIGNOFF PASS`` (30 checks), setup +0.114 ns and hold +0.045 ns as before,
+its worst path off the slices. Flat timing of the run's netlists at
+sign-off's capacitance passes in func, shift and mbist at slow and fast:
+clk_bx hold +0.013 ns at fast, clk_core setup +0.028 ns at slow (inside the
+slice, as its own sign-off reads), acc_* setup +0.498 ns at slow. The IR
+ECO, BIST on the final netlists and the hand-off views were not run on this
+build.
