@@ -1,11 +1,10 @@
 name,figure,value
-trb_slice,bench_accept_to_first_beat_worst_cycles,154.1
-trb_slice,bench_bist_window_end_ns,220858
-trb_slice,bench_bist_window_start_ns,42158.7
-trb_slice,bench_cycles,4560
-trb_slice,bench_power_window_end_ns,36706.9
-trb_slice,bench_power_window_start_ns,2930.2
-trb_slice,bench_readout_beats_per_cycle,1
+trb_slice,bench_bist_cycles,20496
+trb_slice,bench_bist_window_end_ns,185373
+trb_slice,bench_bist_window_start_ns,7151.6
+trb_slice,bench_cycles,4018
+trb_slice,bench_power_window_end_ns,34898.4
+trb_slice,bench_power_window_start_ns,1805.4
 trb_slice,cell_area_um2,409699
 trb_slice,core_area_um2,1.55535e+06
 trb_slice,die_area_um2,1.57684e+06
@@ -13,18 +12,17 @@ trb_slice,excepted_endpoints,0
 trb_slice,exceptions,4
 trb_slice,hold_slack_ns,0.012417
 trb_slice,period_ns,8.695
-trb_slice,power_mw,18.399
+trb_slice,power_mw,18.6735
 trb_slice,setup_slack_ns,0.072672
 trb_slice,synth_cells,14921
 trb_slice,timed_endpoints,23022
 trb_slice,wire_length_um,1.79631e+06
-trb_slice_eco,bench_accept_to_first_beat_worst_cycles,154.1
-trb_slice_eco,bench_bist_window_end_ns,220858
-trb_slice_eco,bench_bist_window_start_ns,42158.7
-trb_slice_eco,bench_cycles,4560
-trb_slice_eco,bench_power_window_end_ns,36706.9
-trb_slice_eco,bench_power_window_start_ns,2930.2
-trb_slice_eco,bench_readout_beats_per_cycle,1
+trb_slice_eco,bench_bist_cycles,20496
+trb_slice_eco,bench_bist_window_end_ns,185373
+trb_slice_eco,bench_bist_window_start_ns,7151.6
+trb_slice_eco,bench_cycles,4018
+trb_slice_eco,bench_power_window_end_ns,34898.4
+trb_slice_eco,bench_power_window_start_ns,1805.4
 trb_slice_eco,cell_area_um2,409699
 trb_slice_eco,core_area_um2,1.55535e+06
 trb_slice_eco,die_area_um2,1.57684e+06
@@ -32,7 +30,7 @@ trb_slice_eco,excepted_endpoints,0
 trb_slice_eco,exceptions,4
 trb_slice_eco,hold_slack_ns,0.012538
 trb_slice_eco,period_ns,8.695
-trb_slice_eco,power_mw,18.4037
+trb_slice_eco,power_mw,18.6782
 trb_slice_eco,setup_slack_ns,0.072136
 trb_slice_eco,synth_cells,14921
 trb_slice_eco,timed_endpoints,23022
