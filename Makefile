@@ -209,8 +209,13 @@ slice-clocks: slice-cts
 # Routed views for the top: layout, LEF, netlist, parasitics, constraints,
 # Liberty written one corner a session from the repaired database with that
 # corner's scaled parasitics (nominal at typical), and the clock arrivals
-# that the top's tree balances against. The three corners' sessions run side
-# by side, since each measures its checks over the input transitions.
+# that the top's tree balances against, from the same parasitics. Up to
+# commit 23653b9 the arrivals read the nominal extraction at every corner:
+# on run r22's ECO slice the mean clk_core insertion at slow was then
+# 2.152 ns against 2.224 ns at sign-off's capacitance, and clk_bx 1.346
+# against 1.388 ns, so the top balanced its column 72 ps early. The three
+# corners' sessions run side by side, since each measures its checks over
+# the input transitions.
 # A view is replaced only when its content changes, so the top does not
 # rebuild from synthesis after every call.
 SLICE_VIEWS_NEW = $(slice_WORK)/views_new
@@ -227,10 +232,11 @@ slice-views: slice-eco
 	    echo $$? > $(SLICE_VIEWS_NEW)/logs/abstract_$$corner.status ) & \
 	done; wait
 	for corner in fast typ slow; do \
+	  spef=$(SLICE_FINAL_DIR)/6_eco_after.$$corner.spef; [ -f $$spef ] || spef=$(SLICE_FINAL).spef; \
 	  [ "$$(cat $(SLICE_VIEWS_NEW)/logs/abstract_$$corner.status)" = 0 ] || \
 	    { echo "slice-views: the $$corner view failed"; exit 1; }; \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(SLICE_FINAL).odb CLOCK_SDC=$(SLICE_FINAL).sdc \
-	  CLOCK_SPEF=$(SLICE_FINAL).spef CLOCK_REPORT=$(SLICE_VIEWS_NEW)/trb_slice_clocks.txt \
+	  CLOCK_SPEF=$$spef CLOCK_REPORT=$(SLICE_VIEWS_NEW)/trb_slice_clocks.txt \
 	  openroad -no_init -no_splash -exit flow/trb_slice/clock_report.tcl \
 	    > $(SLICE_VIEWS_NEW)/logs/clocks_$$corner.log 2>&1 || exit 1; \
 	done
@@ -259,14 +265,35 @@ include $(filter-out %/config.mk,$(wildcard flow/*/*.mk))
 # R6), and the project's own checks on the final netlists:
 # scan shift through every chain, the four-state simulation and flat timing
 # with extracted parasitics. Every check runs even when one before it fails;
-# the target fails at the end if any did.
-.PHONY: signoff
+# the target fails at the end if any did. SIGNOFF_FLAGS = --release applies
+# the release bars to both levels' sign-off.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-slice signoff-top signoff-bist signoff-checks
 signoff: slice-views top-views
 	status=0; \
-	signoff run signoff/trb_slice.toml -D build=$(BUILD) || status=1; \
-	signoff run signoff/trb_top.toml -D build=$(BUILD) -D slice=$(SLICE_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-bist || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
+	exit $$status
+
+# The steps of make signoff on a built tree; none of them starts a flow stage
+signoff-slice:
+	signoff run signoff/trb_slice.toml $(SIGNOFF_FLAGS) -D build=$(BUILD)
+
+signoff-top:
+	signoff run signoff/trb_top.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -D slice=$(SLICE_VIEWS)
+
+signoff-bist:
+	status=0; \
 	signoff run signoff/trb_slice_bist.toml --only power,ir -D build=$(BUILD) || status=1; \
 	signoff run signoff/trb_top_bist.toml --only power,ir -D build=$(BUILD) -D slice=$(SLICE_VIEWS) || status=1; \
+	exit $$status
+
+signoff-checks:
+	status=0; \
 	$(MAKE) --no-print-directory slice-scan-sim SLICE_SCAN_ODB=$(SLICE_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory top-scan-sim top_SCAN_ODB=$(top_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS) || status=1; \
@@ -274,7 +301,6 @@ signoff: slice-views top-views
 	$(MAKE) --no-print-directory cell-classes channel-widths || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(FLAT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory boundary-compare || status=1; \
-	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
 	exit $$status
 
 FINAL_CHECKS = CHECK_TOP_NETLIST=$(top_FINAL).v CHECK_SLICE_NETLIST=$(SLICE_FINAL).v \
