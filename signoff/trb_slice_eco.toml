@@ -1,6 +1,7 @@
 # Monywa-TRB slice partition after the IR-drop ECO
 
-include = "signoff/trb_slice.limits.toml"
+# The round writes the [frozen] except list of the clock buffers it moved
+include = ["signoff/trb_slice.limits.toml", "$build/trb_slice/results/ihp-sg13g2/trb_slice/ecoir/frozen_except.toml"]
 design  = "designs/trb_slice.json"
 
 [vars]
@@ -112,14 +113,10 @@ stage  = "layout"
 reason = "scan chains are stitched in the layout flow; the ports stand in the RTL with scan_out tied low"
 
 # IR-drop ECO on the signed-off database. The excepted names are the clock
-# buffers that the round reports as moved.
+# buffers that the round moved (13 in run r22), which it lists in the
+# included frozen_except.toml; the round stops on any other cell it would
+# list.
 [frozen]
 start  = "$build/trb_slice/results/ihp-sg13g2/trb_slice/eco6/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
-except = ["clkbuf_4_0_0_u_fragment_fifo.g_entry[11].gclk", "clkbuf_4_0__f_u_fragment_fifo.g_entry[13].gclk",
-          "clkbuf_4_0__f_u_fragment_fifo.g_entry[1].gclk", "clkbuf_4_1__f_u_fragment_fifo.g_entry[13].gclk",
-          "clkbuf_4_1__f_u_fragment_fifo.g_entry[1].gclk", "clkbuf_4_4_0_clk_bx_regs",
-          "clkbuf_4_4__f_u_fragment_fifo.g_entry[6].gclk", "clkbuf_4_5_0_clk_bx_regs",
-          "clkbuf_4_5__f_u_fragment_fifo.g_entry[6].gclk", "clkbuf_5_4_0_clk_bx_regs",
-          "clkbuf_5_8_0_clk_bx_regs", "clkbuf_5_9_0_clk_bx_regs", "clkbuf_5_9_0_clk_core_regs"]
 reason = "clock buffers crowding a hot spot are spread to free sites nearby"

@@ -1,6 +1,7 @@
 # Monywa-TRB top level after the IR-drop ECO
 
-include = "signoff/trb_top.limits.toml"
+# The round writes the [frozen] except list of the clock buffers it moved
+include = ["signoff/trb_top.limits.toml", "$build/trb_top/results/ihp-sg13g2/trb_top/ecoir/frozen_except.toml"]
 design  = "designs/trb_top.json"
 patience = 4
 
@@ -111,8 +112,11 @@ names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
           "axi_wdata[31]", "axi_wstrb[0]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers sit on word addresses and are written whole; no writable register field reaches above bit 10"
 
-# IR-drop ECO on the signed-off database. The round moves no clock buffer
-# in the top (run r22), so nothing is excepted.
+# IR-drop ECO on the signed-off database. The excepted names are the clock
+# buffers that the round moved (none in run r22), which it lists in the
+# included frozen_except.toml; the round stops on any other cell it would
+# list.
 [frozen]
 start  = "$build/trb_top/results/ihp-sg13g2/trb_top/eco4/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
+reason = "clock buffers crowding a hot spot are spread to free sites nearby"

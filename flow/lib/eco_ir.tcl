@@ -96,6 +96,28 @@ proc eco_ir_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The sign-off configuration's [frozen] except list, as a TOML file that it
+# includes: the names of the moved clock buffers as sign-off prints them,
+# without the database's escapes. Each must be a buffer or inverter that
+# drives a clock net, since only those may move.
+proc eco_ir_write_except {moved file} {
+  set names {}
+  foreach inst $moved {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      utl::error FLW 967 "eco_ir: moved cell [$inst getName] ($master) is no clock buffer"
+    }
+    lappend names "\"[string map {\\ {}} [$inst getName]]\""
+  }
+  set out [open $file w]
+  puts $out "# Written by the IR-drop ECO round (flow/lib/eco_ir.tcl): the clock buffers"
+  puts $out "# that it moved, which the sign-off configuration excepts from \[frozen\]."
+  puts $out "\[frozen\]"
+  puts $out "except = \[[join $names {, }]\]"
+  close $out
+  puts "eco_ir: [llength $names] moved clock buffers listed in $file"
+}
+
 # Clock buffers and inverters in a hot spot that have another clock buffer
 # within $gap um move to the nearest free sites, up to $reach um away in x
 # and in y, that lie $gap um from all other clock buffers. A place in a hot

@@ -52,6 +52,7 @@ source $::env(ECOIR_ROUTE_TCL)
 global_route -start_incremental
 
 set moved [eco_ir_spread_clock_buffers $all_spots $::env(ECOIR_CLOCK_GAP) $::env(ECOIR_CLOCK_REACH) {}]
+eco_ir_write_except $moved $::env(RESULTS_DIR)/frozen_except.toml
 set nets {}
 foreach inst $moved {
   foreach iterm [$inst getITerms] {

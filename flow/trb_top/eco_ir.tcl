@@ -53,6 +53,7 @@ global_route -start_incremental
 
 # The clock trunks are placed by design and keep their buffers
 set moved [eco_ir_spread_clock_buffers $all_spots $::env(ECOIR_CLOCK_GAP) $::env(ECOIR_CLOCK_REACH) {clktrunk_*}]
+eco_ir_write_except $moved $::env(RESULTS_DIR)/frozen_except.toml
 set nets {}
 foreach inst $moved {
   foreach iterm [$inst getITerms] {
