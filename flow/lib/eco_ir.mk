@@ -124,17 +124,41 @@ eco-ir-report:
 # the slice's, whose verdict its LVS reads for the slice's GDS), the maps
 # before and after, flat timing and BIST on the ECO netlists, the before and
 # after record and the hand-off views
-.PHONY: eco-ir
+.PHONY: eco-ir signoff-slice-eco signoff-top-eco eco-ir-after
 eco-ir:
 	status=0; \
 	$(MAKE) --no-print-directory slice-ecoir-views || exit 1; \
-	signoff run signoff/trb_slice_eco.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-slice-eco || status=1; \
 	$(MAKE) --no-print-directory top-eco-ir || exit 1; \
-	signoff run signoff/trb_top_eco.toml -D build=$(BUILD) -D slice=$(SLICE_ECOIR_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory eco-ir-after || status=1; \
+	echo "make eco-ir: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
+	exit $$status
+
+# The steps of make eco-ir after the rounds; SIGNOFF_FLAGS as for make signoff
+signoff-slice-eco:
+	signoff run signoff/trb_slice_eco.toml $(SIGNOFF_FLAGS) -D build=$(BUILD)
+
+signoff-top-eco:
+	signoff run signoff/trb_top_eco.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -D slice=$(SLICE_ECOIR_VIEWS)
+
+eco-ir-after:
+	status=0; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory ir-maps-eco || status=1; \
 	$(MAKE) --no-print-directory eco-ir-checks || status=1; \
 	$(MAKE) --no-print-directory eco-ir-report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	echo "make eco-ir: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
 	exit $$status
+
+# ==============================================================================
+# The release run
+# ==============================================================================
+
+# make signoff and make eco-ir as one run from a clean checkout, with the
+# slice's sign-off and IR round beside the top's flow and the release bars on
+# the four sign-off configurations (scripts/release.sh, logs in
+# $(BUILD)/release). ECOIR_RUN names the run in the before and after record.
+.PHONY: release
+release:
+	BUILD=$(BUILD) MAKE="$(MAKE)" SIGNOFF_FLAGS=--release ECOIR_RUN=$(ECOIR_RUN) scripts/release.sh

@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# release.sh    make signoff and make eco-ir as one run, with the slice's
+#               sign-off and IR ECO beside the top's flow
+# -----------------------------------------------------------------------------
+# Called by make release from the project's root. The steps are those of the
+# two targets, in an order that keeps each input ready before its reader:
+#
+#   slice-views (the slice to GDS, its repair rounds and views)
+#   slice branch:  signoff-slice, slice-ecoir-views, signoff-slice-eco
+#   top branch:    top-views, then, once signoff-slice has ended (its LVS
+#                  verdict is read by the top's levels check), signoff-top;
+#                  signoff-bist and signoff-checks beside the top's IR round;
+#                  top-eco-ir once the slice's ECO views exist, and
+#                  signoff-top-eco once signoff-slice-eco has ended
+#   eco-ir-after:  IR maps before and after, flat timing and BIST on the ECO
+#                  netlists, the before and after record, the hand-off views
+#
+# A flow step that fails stops what reads it; a failing check stops nothing.
+# Each step's output is in $BUILD/release/STEP.log, and steps.txt lists
+# every step with its exit status, start and minutes. The exit status is 1 if
+# any step failed.
+set -u
+
+BUILD=${BUILD:-build}
+MAKE=${MAKE:-make}
+FLAGS=${SIGNOFF_FLAGS:-}
+RUN=${ECOIR_RUN:-unnamed}
+LOGS=$BUILD/release
+
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+m() { "$MAKE" --no-print-directory "$@"; }
+
+# step NAME COMMAND...: runs the command into NAME.log, writes NAME.rc and a
+# line of steps.txt, and returns the command's status
+step() {
+  local name=$1 start rc
+  shift
+  start=$(date +%s)
+  echo "$(date +%T) $name started" >> "$LOGS/steps.txt"
+  "$@" > "$LOGS/$name.log" 2>&1
+  rc=$?
+  echo "$rc" > "$LOGS/$name.rc"
+  echo "$(date +%T) $name exit $rc after $(( ($(date +%s) - start + 30) / 60 )) min" >> "$LOGS/steps.txt"
+  tail -1 "$LOGS/$name.log" | sed "s/^/$name: /"
+  return $rc
+}
+
+# wait_for NAME: waits until step NAME has ended, and returns its status
+wait_for() {
+  while [ ! -f "$LOGS/$1.rc" ]; do
+    sleep 20
+  done
+  return "$(cat "$LOGS/$1.rc")"
+}
+
+# A step that never ran counts as failed
+skipped() {
+  echo 1 > "$LOGS/$1.rc"
+  echo "$(date +%T) $1 not run: $2" >> "$LOGS/steps.txt"
+  echo "$1: not run: $2"
+}
+
+step slice-views m slice-views || { echo "make release: the slice's flow failed"; exit 1; }
+
+# Slice branch
+(
+  step signoff-slice m signoff-slice SIGNOFF_FLAGS="$FLAGS"
+  if step slice-ecoir-views m slice-ecoir-views; then
+    step signoff-slice-eco m signoff-slice-eco SIGNOFF_FLAGS="$FLAGS"
+  else
+    skipped signoff-slice-eco "the slice's IR round failed"
+  fi
+) &
+slice_branch=$!
+
+# Top branch
+if step top-views m top-views top_SLICE_DEP=; then
+  wait_for signoff-slice
+  step signoff-top m signoff-top SIGNOFF_FLAGS="$FLAGS"
+  ( step signoff-bist m signoff-bist; step signoff-checks m signoff-checks ) &
+  checks_branch=$!
+  if ! wait_for slice-ecoir-views; then
+    skipped top-eco-ir "the slice's IR round failed"
+    skipped signoff-top-eco "the slice's IR round failed"
+  elif step top-eco-ir m top-eco-ir; then
+    wait_for signoff-slice-eco
+    step signoff-top-eco m signoff-top-eco SIGNOFF_FLAGS="$FLAGS"
+  else
+    skipped signoff-top-eco "the top's IR round failed"
+  fi
+  wait $checks_branch
+else
+  for name in signoff-top signoff-bist signoff-checks top-eco-ir signoff-top-eco; do
+    skipped $name "the top's flow failed"
+  done
+fi
+wait $slice_branch
+
+step eco-ir-after m eco-ir-after ECOIR_RUN="$RUN"
+
+status=0
+for rc in "$LOGS"/*.rc; do
+  [ "$(cat "$rc")" = 0 ] || { status=1; echo "make release: $(basename "$rc" .rc) failed"; }
+done
+echo "make release: $([ $status = 0 ] && echo every step passed || echo a step failed)"
+exit $status
