@@ -10,7 +10,7 @@ The plan was checked against the requirements by working concrete cases through
 it, at the limits, on errors and at mode changes, and by recomputing its
 budgets. Each finding below was shown with a failing case. Findings R1 to R12
 concern the plan. S1 to S4 were found later in the details of the interfaces,
-and F1 to F11 while the design was built, placed, tested and closed. C1 to C8 were
+and F1 to F12 while the design was built, placed, tested and closed. C1 to C8 were
 found in the routed levels of runs r13 and r15.
 Every fix is part of the Monywa-TRB specification and interface, and a finding
 stays open until the test or run that covers it passes. The review was made at
@@ -308,6 +308,19 @@ named by their ``+test`` value, flow runs by their make target.
        setup +0.072 ns at slow), and the top's ECO sign-off is run against
        those views. A whole run at the corrected factors is still to come.
      - run r22
+   * - F12
+     - The top balanced its column against the slice's nominal clock
+       arrivals
+     - F11's fix reached the slice's Liberty views but not the clock report
+       beside them, from which the top's tree takes the slice's mean
+       insertion: it still read the nominal extraction at every corner. On
+       run r22's ECO slice at slow the mean clk_core insertion is 2.152 ns
+       there and 2.224 ns at sign-off's capacitance (clk_bx 1.346 and 1.388
+       ns), so the column's delay line aimed 72 ps early.
+     - medium
+     - The clock report reads each corner's extraction, as the views do
+       (commit cba8e55).
+     - run r23
    * - C1
      - The top's ``clk_core`` tree was not designed
      - Run r12 measured ``clk_core`` at the top's registers from 4.82 to 6.43
