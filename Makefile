@@ -172,7 +172,9 @@ endef
 # and the fifth repairs hold on the extraction of the fourth's new branches.
 # The hold rounds repair slew and capacitance on the extraction first. The
 # sixth was added when run r19's second round, on placement estimates, had
-# left one input net over capacitance through the later rounds.
+# left one input net over capacitance through the later rounds. The seventh
+# repairs setup on the extraction by sizing, since at sign-off's capacitance
+# run r23's sixth left one path 88 ps short, and hold after it.
 SLICE_ECO = ECO_ROUTE_TCL=flow/trb_slice/global_route.tcl ECO_CLOCK_SLEW=0.14
 $(eval $(call eco_round,slice,trb_slice,base,$(slice_RESULTS)/6_final.odb,eco,$(SLICE_ECO) ECO_HOLD=0 ECO_MODE=repair))
 $(eval $(call eco_round,slice,trb_slice,eco,$(slice_eco_DIR)/6_eco_after.slow.spef,eco2,$(SLICE_ECO) ECO_HOLD=0 ECO_MODE=repair))
@@ -180,7 +182,8 @@ $(eval $(call eco_round,slice,trb_slice,eco2,$(slice_eco2_DIR)/6_eco_after.slow.
 $(eval $(call eco_round,slice,trb_slice,eco3,$(slice_eco3_DIR)/6_eco_after.slow.spef,eco4,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
 $(eval $(call eco_round,slice,trb_slice,eco4,$(slice_eco4_DIR)/6_eco_after.slow.spef,eco5,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
 $(eval $(call eco_round,slice,trb_slice,eco5,$(slice_eco5_DIR)/6_eco_after.slow.spef,eco6,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
-SLICE_FINAL_VARIANT = eco6
+$(eval $(call eco_round,slice,trb_slice,eco6,$(slice_eco6_DIR)/6_eco_after.slow.spef,eco7,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=setup))
+SLICE_FINAL_VARIANT = eco7
 SLICE_FINAL_DIR     = $(slice_$(SLICE_FINAL_VARIANT)_DIR)
 
 .PHONY: slice-eco

@@ -194,7 +194,8 @@ puts "eco: [llength $moved_pins] clock pins moved to leaf buffers or given their
 
 # ECO_MODE repair judges every net on its global route with the fitted
 # layer parasitics (LAYER_PARASITICS_FILE), since OpenROAD cannot estimate
-# the nets it changes while the others keep extracted values. ECO_MODE hold
+# the nets it changes while the others keep extracted values. ECO_MODE setup
+# repairs setup on the extraction by sizing alone. ECO_MODE hold
 # repairs slew and capacitance and then hold on the extraction: its delay
 # cells sit beside their loads, so their new nets are short enough to go
 # unestimated, and a net that it buffers for capacitance is judged again on
@@ -423,6 +424,20 @@ if {$mode eq "repair"} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+} elseif {$mode eq "setup"} {
+  # Setup on the extraction by sizing and pin swaps alone, so that every net
+  # keeps its extracted wires, then hold as in the hold rounds. Run r23's
+  # six slice rounds left a mux select 88 ps short at sign-off, through a
+  # chain of buf_1 fanout buffers at 1.1 ns of slew that the estimates of
+  # the first rounds had read as met.
+  repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing_helper -hold
+  eco_legalize $before
+  check_placement -verbose
+  puts "eco: after setup repair, extracted"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
 } else {
   # A repair round on placement estimates can leave a long net over its
   # limit (r19: input4608 in the slice, a buf_1 at the up_data[21] port
