@@ -241,6 +241,16 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 409,699 / 353,206
      - ECO configurations SIGNOFF PASS; slice drop 0.60 to 0.36 mV, top's worst not cleared
+   * - r23
+     - slice / top
+     - make release from a clean checkout (81992be); cut off by the machine's shutdown
+     - -0.088 / -
+     - -
+     - +0.055 / -
+     - -
+     - 0 / -
+     - -
+     - slice setup 88 ps short at slow on one mux select; a seventh slice round repairs setup by sizing
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -250,7 +260,8 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r13_slice_eco.rst``, ``r14_top_eco_signoff.rst``, ``r15_top_hold_round.rst``,
 ``r16_slice_rebuilt.rst``, ``r17_top_clock_design.rst``,
 ``r18_release_attempt.rst``, ``r19_clean_signoff.rst``, ``r20_closure.rst``,
-``r21_clean_signoff.rst``, ``r22_input_hold_ir_eco.rst``.
-In r09 and r11 to r22, WNS, TNS and hold are the sign-off run's, on extracted
+``r21_clean_signoff.rst``, ``r22_input_hold_ir_eco.rst``,
+``r23_release_attempt.rst``.
+In r09 and r11 to r23, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.
