@@ -461,8 +461,16 @@ slow and fast corners, every group agrees within 14 ps. Single ports differ
 by more only at ``scan_in[7]``, the longest of the scan ports of section
 2.3, where the model lumps the wire into the pin: the model sees its data
 110 ps worse in setup and 100 ps better in hold at slow, and 57 ps worse in
-setup at fast. A model written from the placed database of run r17 failed
-the comparison in 17 of the 18 judged groups at slow and in all 18 at fast.
+setup at fast. The comparison's slacks are not sign-off's: the model has no
+registers whose mean clock arrival a port budget could follow, so both
+views take the port delays from the clock edge, as a chip's constraints
+written at its own clock pins would, and each register's insertion delay
+lands in the slack. An output's setup slack there is therefore about the
+insertion delay short (the readout outputs read -1.673 ns in both views at slow on
+run r22), while the block's sign-off, with its budgets at the mean arrival,
+meets output setup by 1.051 ns at slow on the same database; what the
+comparison judges is the difference between the views.
+A model written from the placed database of run r17 failed the comparison in 17 of the 18 judged groups at slow and in all 18 at fast.
 
 Run r22's sign-off meets hold by 40 ps at the fast corner, on paths into
 the column's SRAMs. Its closest path from a port, from the input
