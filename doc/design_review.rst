@@ -10,8 +10,8 @@ The plan was checked against the requirements by working concrete cases through
 it, at the limits, on errors and at mode changes, and by recomputing its
 budgets. Each finding below was shown with a failing case. Findings R1 to R12
 concern the plan. S1 to S4 were found later in the details of the interfaces,
-and F1 to F12 while the design was built, placed, tested and closed. C1 to C8 were
-found in the routed levels of runs r13 and r15.
+and F1 to F13 while the design was built, placed, tested and closed. C1 to C8
+were found in the routed levels of runs r13 and r15.
 Every fix is part of the Monywa-TRB specification and interface, and a finding
 stays open until the test or run that covers it passes. The review was made at
 the planned window W = 5, which was set to 7 at the first synthesis. The cases
@@ -306,8 +306,11 @@ named by their ``+test`` value, flow runs by their make target.
        comparison reads acc_* setup 0.173 ns against flat 0.192 ns, flat
        timing passes in every mode (clk_bx hold +0.013 ns at fast, clk_core
        setup +0.072 ns at slow), and the top's ECO sign-off is run against
-       those views. A whole run at the corrected factors is still to come.
-     - run r22
+       those views. Run r24, the first whole run at these factors, passes
+       every check: the boundary comparison within 32 ps, flat timing with
+       clk_bx hold +0.038 ns at fast and clk_core setup +0.120 ns at slow,
+       and the top's sign-off at +0.234 ns setup and +0.038 ns hold.
+     - runs r22, r24
    * - F12
      - The top balanced its column against the slice's nominal clock
        arrivals
@@ -319,8 +322,24 @@ named by their ``+test`` value, flow runs by their make target.
        ns), so the column's delay line aimed 72 ps early.
      - medium
      - The clock report reads each corner's extraction, as the views do
-       (commit cba8e55).
-     - run r23
+       (commit cba8e55). In run r24 it gives 2.225 ns for clk_core at slow,
+       which the top's tree balances against, and the top's sign-off passes.
+     - run r24
+   * - F13
+     - The slice's rounds never repaired setup on the extraction
+     - The first two rounds repair setup on global-route estimates and the
+       last four repair only hold on the extraction. In runs r23 and r24 the
+       extraction after the third round read a mux select of the formatter
+       88 ps short at
+       sign-off's slow corner (``u_formatter.sel_low[16]`` to
+       ``pick_low[7]``, buf_1 fanout buffers at 1.1 ns of slew), and the
+       later rounds read it and left it.
+     - high
+     - A seventh round repairs setup on the extraction by sizing alone, so
+       that every net keeps its wires, then hold (commit 05a86f1). In run
+       r24 it upsized one cell, routed two nets again and took the slice
+       from -0.088 to +0.120 ns at sign-off.
+     - run r24
    * - C1
      - The top's ``clk_core`` tree was not designed
      - Run r12 measured ``clk_core`` at the top's registers from 4.82 to 6.43

@@ -251,6 +251,16 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0 / -
      - -
      - slice setup 88 ps short at slow on one mux select; a seventh slice round repairs setup by sizing
+   * - r24
+     - slice / top
+     - make release from a clean checkout (05a86f1), 4 h 01 min
+     - +0.120 / +0.234
+     - 0.000
+     - +0.055 / +0.038
+     - -
+     - 0 / 0
+     - 409,621 / 353,735
+     - release 1.0; every step passed, four configurations SIGNOFF PASS with the release bars
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -261,7 +271,7 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r16_slice_rebuilt.rst``, ``r17_top_clock_design.rst``,
 ``r18_release_attempt.rst``, ``r19_clean_signoff.rst``, ``r20_closure.rst``,
 ``r21_clean_signoff.rst``, ``r22_input_hold_ir_eco.rst``,
-``r23_release_attempt.rst``.
-In r09 and r11 to r23, WNS, TNS and hold are the sign-off run's, on extracted
+``r23_release_attempt.rst``, ``r24_release.rst``.
+In r09 and r11 to r24, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.
