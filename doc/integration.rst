@@ -11,7 +11,7 @@ Monywa-TRB integration notes
 ============
 
 These notes give what a chip team needs to place, power, clock, constrain
-and test the block. Every figure names the run that made it: run r22 for
+and test the block. Every figure names the run that made it: run r24 for
 the top level ``trb_top`` and for the slice ``trb_slice``, on the databases
 that each level's IR ECO wrote. A figure that follows from the
 constraints or the RTL names that source instead. The function, ports and
@@ -57,19 +57,19 @@ and the corner's ``trb_slice_C.spef`` under each of ``u_slice0`` to
 2.1 Outline
 -----------
 
-The die of run r22 is 6,147.84 x 1,334.34 um with its origin at the
+The die of run r24 is 6,147.84 x 1,334.34 um with its origin at the
 south-west corner. The drawn layout reaches 0.24 um beyond the die on the
 west and east sides (well and implant of the edge fill cells), 0.63 um
 beyond it on the north side (TopMetal1 via landings of the grid) and
-2.00 um beyond it on the south side (the ends of three VSS straps on
-TopMetal1 that the IR ECO added, at x = 1,441.52, 3,606.32 and
-3,643.76 um). The placement grid of the chip must leave that margin and
+2.00 um beyond it on the south side (the ends of two VSS straps on
+TopMetal1 that the IR ECO of run r24 added, at x = 3,610.64 and
+3,653.36 um). The placement grid of the chip must leave that margin and
 the kit's spacing to it.
 
 2.2 Signal pins
 ---------------
 
-All 842 signal pins sit on three edges, as counted in run r22's database
+All 842 signal pins sit on three edges, as counted in run r24's database
 below. The pins are 0.2 um wide and reach 1 um into the block. No signal
 pin is on the east edge.
 
@@ -119,18 +119,19 @@ y (um)                 Ports
 -------------------
 
 Most inputs present a few femtofarads (the timing model's median pin
-capacitance is 3.8 fF at the slow corner of run r22). A few ports drive a
+capacitance is 3.8 fF at the slow corner of run r24). A few ports drive a
 long wire from the west edge before their first buffer, and the model
-gives them the wire's capacitance. The largest are listed below.
+gives them the wire's capacitance. The largest in run r24's slow model are
+listed below.
 
-====================================================  ================
-Ports                                                 Capacitance (pF)
-====================================================  ================
-``scan_in[7]``, ``scan_out[9]``                       0.285 to 0.308
-``scan_out[11]``, ``scan_out[12]``, ``scan_out[13]``  0.231 to 0.240
-other scan ports of slice 1 (7 to 13)                 0.113 to 0.207
-``trg_bx[2]``, ``trg_bx[5]``, ``trg_bx[8]``           0.103 to 0.109
-====================================================  ================
+====================================================================  ================
+Ports                                                                 Capacitance (pF)
+====================================================================  ================
+``scan_out[11]``, ``scan_in[10]``, ``scan_in[7]``                     0.269 to 0.297
+``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]`` to ``scan_out[10]``   0.229 to 0.259
+other scan ports of slice 1 (7 to 13)                                 0.118 to 0.218
+``trg_bx[3]``, ``trg_bx[4]``, ``trg_bx[7]``, ``trg_bx[11]``           0.112 to 0.118
+====================================================================  ================
 
 =========
 3. Supply
@@ -143,7 +144,7 @@ The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters
 at six TopMetal2 taps, three on the north side and three on the south side,
 over the top column and over the channels between slices 0 and 1 and
 between slices 2 and 3 (Monywa-TRB specification, section 9.3). The taps of
-run r22 are given below. Each lies on the rail's outermost TopMetal2 strap,
+run r24 are given below. Each lies on the rail's outermost TopMetal2 strap,
 right above a TopMetal1 strap of the same rail, and each is 8 um high.
 
 ====  =====  ======================  ==============  ==========
@@ -179,26 +180,26 @@ edge, and the same holds for the south VDD taps.
 3.2 Current
 -----------
 
-The power sign-off of run r22 gives 98.92 mW at the typical corner on the
-power-virus run, with each slice at the 18.40 mW of its own run (r22). That
-is 82.4 mA through each rail, and 103.0 mA at 1.25 times the power, the
+The power sign-off of run r24 gives 100.15 mW at the typical corner on the
+power-virus run, with each slice at the 18.68 mW of its own run (r24). That
+is 83.5 mA through each rail, and 104.3 mA at 1.25 times the power, the
 margin the drop limit is set at (Monywa-TRB specification, section 7.4).
-The BIST run draws 80.86 mW (67.4 mA) on run r22's top before its IR ECO
+The BIST run draws 80.85 mW (67.4 mA) on run r24's top before its IR ECO
 (database ``eco4``).
 
-The sign-off's drop analysis of run r22 fed each rail at all 62 of its
+The sign-off's drop analysis of run r24 fed each rail at all 62 of its
 TopMetal2 pin shapes, the six taps and the 56 strap ends, and found
-0.149% (1.78 mV) on VDD and 0.136% (1.64 mV) on VSS. The currents of its
+0.148% (1.78 mV) on VDD and 0.137% (1.65 mV) on VSS. The currents of its
 solution that leave each tap add up as the table below gives. The strap
-ends carried the rest, 58.5 mA of VDD's 82.4 mA and 58.9 mA of VSS's.
+ends carried the rest, 59.2 mA of VDD's 83.5 mA and 59.6 mA of VSS's.
 
 ====  =====  ======  ========  ========
 Rail  Side   x 480   x 2,270   x 4,848
 ====  =====  ======  ========  ========
-VDD   north  1.23    6.19      4.14
-VDD   south  0.97    6.97      4.45
-VSS   north  1.18    5.97      4.01
-VSS   south  0.91    6.94      4.50
+VDD   north  1.24    6.28      4.22
+VDD   south  0.98    7.06      4.51
+VSS   north  1.18    6.06      4.08
+VSS   south  0.91    7.03      4.56
 ====  =====  ======  ========  ========
 
 Currents are in mA, by tap position (x in um, rounded). The drop with the
@@ -216,8 +217,8 @@ the pins is outside that limit and must be budgeted by the chip. Fed at the
 six taps alone, the block's drop is not yet known. Fed at the strap ends as
 well, the top's own drop is the figure of section 3.2, and at 1.25 times the
 power, with a slice's own drop added at its worst place, the block reaches
-2.27 mV (slice 1, VDD; run r22 after the IR ECO). The chip's straps must not cross the
-block on any layer (section 9).
+2.260 mV after the IR ECO of run r24 and 2.606 mV before it, both at slice 1
+on VDD. The chip's straps must not cross the block on any layer (section 9).
 
 ==========
 4. Clocks
@@ -251,28 +252,28 @@ no hold check. Hold margin is 50 ps for every clock, and the derates are
 4.2 Insertion delay
 -------------------
 
-The sign-off of run r22 gives the mean clock arrival at the top's own
+The sign-off of run r24 gives the mean clock arrival at the top's own
 registers, from the port, in the table below. The top's clock tree is the
-one built in run r20.
+one that run r24 built.
 
 =============  ==========  =========  ==========
 Clock          slow (ns)   typ (ns)   fast (ns)
 =============  ==========  =========  ==========
-``clk_core``   4.550       2.945      2.015
-``clk_axi``    4.326       2.816      1.949
-``clk_bx``     3.685       2.425      1.697
+``clk_core``   4.683       3.037      2.088
+``clk_axi``    4.440       2.895      2.008
+``clk_bx``     3.634       2.367      1.638
 =============  ==========  =========  ==========
 
 The timing model gives the earliest and latest arrival at the registers,
 slices included, as the clock-tree arcs of each clock pin, without derates
-and at a clock with no slew (run r22).
+and at a clock with no slew (run r24, rising edge).
 
 =============  =====================  =====================
 Clock          slow, min to max (ns)  fast, min to max (ns)
 =============  =====================  =====================
-``clk_core``   3.693 to 4.800         1.859 to 2.291
-``clk_axi``    4.119 to 4.142         2.011 to 2.020
-``clk_bx``     2.885 to 3.856         1.531 to 1.942
+``clk_core``   4.093 to 4.881         1.832 to 2.169
+``clk_axi``    4.375 to 4.411         1.982 to 1.999
+``clk_bx``     3.009 to 3.958         1.414 to 1.799
 =============  =====================  =====================
 
 ===================
@@ -376,9 +377,11 @@ again.
 Every flip-flop of the block is on a scan chain, with one clock per chain.
 ``test_mode`` = 1 puts the clock gates' test enables on, and ``scan_en`` = 1
 selects the scan inputs; both are 0 in ``func`` and ``mbist``. The chains
-below are those of run r22's IR ECO netlists of the top and the slice. In
-the top's netlist ``scan_in[7s + k]`` reaches chain k of slice s, so ports
-0 to 27 belong to the slices and ports 28 to 34 to the top's own logic.
+below are those that run r24's scan shift traced through the top and slice
+databases before the IR ECO, which added, removed and resized no cell at
+either level. In the top's netlist ``scan_in[7s + k]`` reaches chain k of
+slice s, so ports 0 to 27 belong to the slices and ports 28 to 34 to the
+top's own logic.
 
 =================  ==========  ================  =======================
 Ports              Clock       Flip-flops        Chains
@@ -418,10 +421,10 @@ test as follows, with the registers of the Monywa-TRB interface, section 4.
 #. Write ``CTRL`` = 1 to let accepts in again.
 
 The test takes 20,496 core cycles plus the ``clk_bx`` handshake (derived
-in the specification). In the bench's BIST run of run r22's sign-off it
+in the specification). In the bench's BIST run of run r24's sign-off it
 lasted from 42,158.7 ns to 220,858.3 ns, 178.7 us. It runs in mode
-``mbist`` at the clocks of ``func``, and draws 80.86 mW at the typical
-corner (run r22, on the top before its IR ECO), below the power virus.
+``mbist`` at the clocks of ``func``, and draws 80.85 mW at the typical
+corner (run r24, on the top before its IR ECO), below the power virus.
 
 =================
 8. Timing model
@@ -456,26 +459,30 @@ which the chip adds.
 ``make handoff`` times every port both ways, with the model alone and flat
 with both levels' netlists and extractions, under the same port constraints,
 and fails when a group of ports differs by more than 50 ps in worst setup or
-hold slack. For run r22's IR ECO databases, in ``func`` and ``mbist`` at the
-slow and fast corners, every group agrees within 14 ps. Single ports differ
-by more only at ``scan_in[7]``, the longest of the scan ports of section
-2.3, where the model lumps the wire into the pin: the model sees its data
-110 ps worse in setup and 100 ps better in hold at slow, and 57 ps worse in
-setup at fast. The comparison's slacks are not sign-off's: the model has no
-registers whose mean clock arrival a port budget could follow, so both
-views take the port delays from the clock edge, as a chip's constraints
-written at its own clock pins would, and each register's insertion delay
-lands in the slack. An output's setup slack there is therefore about the
-insertion delay short (the readout outputs read -1.673 ns in both views at slow on
-run r22), while the block's sign-off, with its budgets at the mean arrival,
-meets output setup by 1.051 ns at slow on the same database; what the
-comparison judges is the difference between the views.
-A model written from the placed database of run r17 failed the comparison in 17 of the 18 judged groups at slow and in all 18 at fast.
+hold slack. For run r24's IR ECO databases, in ``func`` and ``mbist`` at the
+slow and fast corners, every group agrees within 10 ps. Single ports differ
+by more than 50 ps only among the scan inputs, in 8 port checks at slow and
+1 at fast in each mode, where the model lumps a long wire of section 2.3
+into the pin. The largest is at ``scan_in[10]``, the scan input with the
+largest wire capacitance. The model sees its data 99 ps worse in setup and
+90 ps better in hold at slow, and 53 ps worse in setup at fast. The
+comparison's slacks are not sign-off's: the model has no registers whose
+mean clock arrival a port budget could follow, so both views take the port
+delays from the clock edge, as a chip's constraints written at its own clock
+pins would, and each register's insertion delay lands in the slack. An
+output's setup slack there is therefore about the insertion delay short (the
+readout outputs read -1.594 ns flat and -1.588 ns in the model at slow on
+run r24), while the block's sign-off of run r24, with its budgets at the
+mean arrival, meets every output's setup at slow on the same database, by
+1.284 ns at the worst output ``scan_out[21]`` and by 3.323 ns at the readout
+outputs. What the comparison judges is the difference between the views. A
+model written from the placed database of run r17 failed the comparison in
+17 of the 18 judged groups at slow and in all 18 at fast.
 
-Run r22's sign-off meets hold by 40 ps at the fast corner, on paths into
+Run r24's sign-off meets hold by 38 ps at the fast corner, on paths into
 the column's SRAMs. Its closest path from a port, from the input
-``bx_obj[314]`` to slice 2, meets hold by 79 ps. The path starts at a
-port, so the model's hold check of that input includes it.
+``trg_bx[2]`` to the top's accept FIFO, meets hold by 59 ps. The path
+starts at a port, so the model's hold check of that input includes it.
 
 8.3 What the model leaves out
 -----------------------------
