@@ -84,6 +84,25 @@ foreach {class rule} $rules {
   dict set area  $class 0.0
 }
 
+# A top holds slices east of its own column. Cells west of the first slice
+# are the column's, the rest sit in the channels around the slices.
+set column_east ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "trb_slice"} {
+    set x [[$inst getBBox] xMin]
+    if {$column_east eq "" || $x < $column_east} {
+      set column_east $x
+    }
+  }
+}
+set regions {column channels}
+foreach region $regions {
+  foreach class $order {
+    dict set region_count $region $class 0
+    dict set region_area  $region $class 0.0
+  }
+}
+
 set unclassified {}
 set ambiguous    {}
 foreach inst [$block getInsts] {
@@ -127,8 +146,15 @@ foreach inst [$block getInsts] {
     lappend ambiguous "$name ($master: [join $found {, }])"
     continue
   }
+  set size [expr {double([$cell getWidth]) * [$cell getHeight] / $dbu2}]
   dict incr count $found
-  dict set area $found [expr {[dict get $area $found] + double([$cell getWidth]) * [$cell getHeight] / $dbu2}]
+  dict set area $found [expr {[dict get $area $found] + $size}]
+  if {$column_east ne ""} {
+    set box    [$inst getBBox]
+    set region [expr {([$box xMin] + [$box xMax]) / 2 < $column_east ? "column" : "channels"}]
+    dict set region_count $region $found [expr {[dict get $region_count $region $found] + 1}]
+    dict set region_area  $region $found [expr {[dict get $region_area $region $found] + $size}]
+  }
 }
 
 # ==============================================================================
@@ -162,30 +188,44 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-set rows  0.0
-set taken 0.0
-foreach row [$block getRows] {
-  set rbox [$row getBBox]
-  set spans {}
-  foreach box $keepouts {
-    lassign $box x1 y1 x2 y2
-    if {$y2 > [$rbox yMin] && $y1 < [$rbox yMax]} {
-      lappend spans [list [expr {max($x1, [$rbox xMin])}] [expr {min($x2, [$rbox xMax])}]]
-    }
-  }
-  set covered 0
-  set reach [$rbox xMin]
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span x1 x2
-    if {$x2 <= $reach} {
+# rows_between LOW HIGH: area of the rows between two x positions (dbu), and
+# the part of it that keepouts take, in um2
+proc rows_between {low high} {
+  global block keepouts dbu2
+  set rows  0.0
+  set taken 0.0
+  foreach row [$block getRows] {
+    set rbox  [$row getBBox]
+    set west  [expr {max($low, [$rbox xMin])}]
+    set east  [expr {min($high, [$rbox xMax])}]
+    if {$east <= $west} {
       continue
     }
-    set covered [expr {$covered + $x2 - max($x1, $reach)}]
-    set reach $x2
+    set spans {}
+    foreach box $keepouts {
+      lassign $box x1 y1 x2 y2
+      if {$y2 > [$rbox yMin] && $y1 < [$rbox yMax] && $x2 > $west && $x1 < $east} {
+        lappend spans [list [expr {max($x1, $west)}] [expr {min($x2, $east)}]]
+      }
+    }
+    set covered 0
+    set reach $west
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {$x2 <= $reach} {
+        continue
+      }
+      set covered [expr {$covered + $x2 - max($x1, $reach)}]
+      set reach $x2
+    }
+    set rows  [expr {$rows + double($east - $west) * [$rbox dy] / $dbu2}]
+    set taken [expr {$taken + double($covered) * [$rbox dy] / $dbu2}]
   }
-  set rows  [expr {$rows + double([$rbox dx]) * [$rbox dy] / $dbu2}]
-  set taken [expr {$taken + double($covered) * [$rbox dy] / $dbu2}]
+  return [list $rows $taken]
 }
+
+set die [$block getDieArea]
+lassign [rows_between [$die xMin] [$die xMax]] rows taken
 set left [expr {$rows - $taken}]
 set core [$block getCoreArea]
 
@@ -222,12 +262,51 @@ if {$left > 0} {
     [expr {100.0 * $cell_area / $left}] $cell_area $left]
 }
 
+# Column and channels of a top, each against the 52% fill that set the
+# outline (Floorplan)
+set region_fail 0
+if {$column_east ne ""} {
+  set bounds [dict create column [list [$die xMin] $column_east] channels [list $column_east [$die xMax]]]
+  puts ""
+  puts [format "Column west of x = %.2f um, channels east of it" [expr {double($column_east) / sqrt($dbu2)}]]
+  puts [format "%-12s %9s %14s %9s %14s" class "column" "area (um2)" "channels" "area (um2)"]
+  foreach class $order {
+    if {$class eq "macros"} {
+      continue
+    }
+    puts [format "%-12s %9d %14.1f %9d %14.1f" $class \
+      [dict get $region_count column $class] [dict get $region_area column $class] \
+      [dict get $region_count channels $class] [dict get $region_area channels $class]]
+  }
+  foreach region $regions {
+    set region_cells 0
+    set region_cell_area 0.0
+    foreach class $order {
+      if {$class ni {physical macros}} {
+        incr region_cells [dict get $region_count $region $class]
+        set region_cell_area [expr {$region_cell_area + [dict get $region_area $region $class]}]
+      }
+    }
+    lassign [rows_between {*}[dict get $bounds $region]] region_rows region_taken
+    set region_left [expr {$region_rows - $region_taken}]
+    if {$region_left <= 0} {
+      puts "$region: no row area left to standard cells"
+      set region_fail 1
+      continue
+    }
+    set target [expr {$region eq "column" ? ", target 52%" : ""}]
+    puts [format "Utilization %-8s %5.1f%%: %d cells (%.1f um2) over %.1f um2 of rows (%.1f um2 less %.1f for macros, halos and blockages)%s" \
+      $region [expr {100.0 * $region_cell_area / $region_left}] $region_cells $region_cell_area \
+      $region_left $region_rows $region_taken $target]
+  }
+}
+
 foreach {label list} [list unclassified $unclassified "in two classes" $ambiguous] {
   if {[llength $list] > 0} {
     puts "[llength $list] cells $label, first: [lrange $list 0 4]"
   }
 }
-if {[llength $unclassified] > 0 || [llength $ambiguous] > 0 || $left <= 0} {
+if {[llength $unclassified] > 0 || [llength $ambiguous] > 0 || $left <= 0 || $region_fail} {
   puts "CLASSES FAIL"
   exit 1
 }
