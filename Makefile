@@ -289,10 +289,12 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/trb_top.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -D slice=$(SLICE_VIEWS)
 
+# The top's run reads each slice at the power of the slice's BIST run
 signoff-bist:
 	status=0; \
 	signoff run signoff/trb_slice_bist.toml --only power,ir -D build=$(BUILD) || status=1; \
-	signoff run signoff/trb_top_bist.toml --only power,ir -D build=$(BUILD) -D slice=$(SLICE_VIEWS) || status=1; \
+	python3 scripts/bist_top_config.py build/signoff/trb_slice_bist/report.json $(BUILD)/bist/trb_top_bist.toml && \
+	  signoff run $(BUILD)/bist/trb_top_bist.toml --only power,ir -D build=$(BUILD) -D slice=$(SLICE_VIEWS) || status=1; \
 	exit $$status
 
 signoff-checks:
@@ -301,6 +303,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory top-scan-sim top_SCAN_ODB=$(top_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory sram-assertion-check || status=1; \
+	$(MAKE) --no-print-directory staging-assertion-check || status=1; \
 	$(MAKE) --no-print-directory cell-classes channel-widths || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(FLAT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory boundary-compare || status=1; \
@@ -337,12 +340,12 @@ doc-routed-picture: top-eco
 # Continuous integration
 # ==============================================================================
 
-# Bench, coverage and mutants at both levels, the SRAM wrappers' assertion check,
-# the slice through placement with its
+# Bench, coverage and mutants at both levels, the SRAM wrappers' and the
+# window reader's assertion checks, the slice through placement with its
 # floorplan check (and the check refusing a rotated macro), and early
 # sign-off of the placed slice and of the top's synthesized netlist.
 .PHONY: ci ci-function ci-slice ci-top
-ci: ci-function sram-assertion-check ci-slice ci-top
+ci: ci-function sram-assertion-check staging-assertion-check ci-slice ci-top
 
 ci-function:
 	signoff run signoff/trb_slice.toml --only lock,design,bench,coverage,mutants
@@ -369,7 +372,7 @@ CHECK_SLICE_SPEF    ?= $(slice_RESULTS)/3_place_estimated.spef
 CHECK_PARASITICS    ?= estimated
 CHECK_WORK           = $(BUILD)/checks
 
-.PHONY: four-state flat-timing sram-assertion-check cell-classes channel-widths
+.PHONY: four-state flat-timing sram-assertion-check staging-assertion-check cell-classes channel-widths
 
 # Netlist and estimated parasitics of a placed level. The RC is the same at
 # every corner, so one SPEF serves both.
@@ -414,6 +417,11 @@ channel-widths:
 # high at time 0 and firing on each violation planted after the reset
 sram-assertion-check:
 	tests/cases/sram_assertion.sh $(CHECK_WORK)/sram_assertion
+
+# Staging latency assertion of the window reader, quiet on the slice's abort
+# and full runs and firing on a late staging planted in a copy
+staging-assertion-check:
+	tests/cases/staging_latency.sh $(CHECK_WORK)/staging_latency
 
 # Setup and hold of the flat block in every mode, one corner a session
 flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(subst @CORNER@,slow,$(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF))
