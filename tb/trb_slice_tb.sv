@@ -166,6 +166,7 @@ module trb_slice_tb;
     bit [1:0]    pairs     = 2'b11;
     logic [63:0] lost_beat;
     int          loss      = 0;
+    bit          exact     = 1'b0;
     bit          decided   = 1'b0;
     bit          took_lost = 1'b0;
     int          own_pos   = 0;
@@ -327,6 +328,21 @@ module trb_slice_tb;
   int              abort_left    = 0;
   longint          aborted_lost  = 0;
   longint          aborted_kept  = 0;
+
+  // Abort sweep. Its accepts keep to the broadcast's rule: acc_ready in the
+  // cycle before, and never two cycles running.
+  longint          pulse_first   = 0;
+  longint          pulse_last    = -1;
+  longint          sweep_from    = 0;
+  int              sweep_due     = 0;
+  int              sweep_slot    = 0;
+  int              sweep_wait    = 0;
+  longint          sweep_take    = 0;
+  longint          sweep_spacing = 0;
+  longint          read_end      = 0;
+  bit              ready_before  = 1'b0;
+  bit              valid_before  = 1'b0;
+  longint          sweep_count[3];
 
   // BIST
   typedef enum int {BIST_NONE, BIST_RUN, BIST_DONE} bist_state_t;
@@ -813,9 +829,43 @@ module trb_slice_tb;
   // the latest WINDOW + 4 cycles after its own reads could have ended.
   function automatic void mark_abort(input slice_event ev, input longint abort_edge);
     longint late;
+    if (ev.exact) return;
     late = abort_edge - ev.acc_edge;
     if (late <= ev.len - 2) ev.loss = LOSS_MUST;
     else if (late <= ev.len + WINDOW + 4 && ev.loss == LOSS_NONE) ev.loss = LOSS_MAY;
+  endfunction
+
+  // A window is read from the edge that takes it, or from the edge after the
+  // last read of the window ahead of it, one crossing a cycle. A pulse from
+  // its take to its last read finds it taken, queued or reading, so the
+  // fragment must come out lost. Its data is still on the way to staging for
+  // two more edges, where the specification leaves the outcome open.
+  function automatic int pulse_loss(input longint take, input longint last_read);
+    if (pulse_last < take || pulse_first > last_read + 2) return LOSS_NONE;
+    if (pulse_first <= last_read) return LOSS_MUST;
+    return LOSS_MAY;
+  endfunction
+
+  function automatic void send_sweep();
+    slice_event ev;
+    longint     first_read;
+    send_accept();
+    if (!acc_valid) begin
+      error("abort sweep: no written window to read");
+      sweep_due = 0;
+      return;
+    end
+    ev            = owed[$];
+    ev.exact      = 1'b1;
+    first_read    = ev.acc_edge > read_end ? ev.acc_edge : read_end + 1;
+    read_end      = first_read + ev.len - 1;
+    ev.loss       = pulse_loss(ev.acc_edge, read_end);
+    sweep_count[ev.loss]++;
+    sweep_spacing = ev.acc_edge - sweep_take;
+    sweep_take    = ev.acc_edge;
+    sweep_due--;
+    if (verbose) note($sformatf("sweep accept %0d take %0d reads to %0d pulse %0d..%0d loss %0d", ev.number,
+                                ev.acc_edge, read_end, pulse_first, pulse_last, ev.loss));
   endfunction
 
   function automatic void send_accept();
@@ -946,7 +996,7 @@ module trb_slice_tb;
       acc_abort = 1'b1;
       abort_left--;
     end else begin
-      acc_abort = 1'b0;
+      acc_abort = cycle + 1 >= pulse_first && cycle + 1 <= pulse_last;
     end
     if (acc_abort) begin
       foreach (owed[i]) if (owed[i].own_pos == 0) mark_abort(owed[i], cycle + 1);
@@ -961,6 +1011,15 @@ module trb_slice_tb;
     end else if (may_send && chance(acc_percent)) begin
       send_accept();
     end
+
+    // abort sweep, the second accept at a later legal cycle
+    if (sweep_due > 0 && cycle >= sweep_from && ready_before && !valid_before && !acc_valid) begin
+      if (sweep_wait == 0) send_sweep();
+      else sweep_wait--;
+      if (acc_valid) sweep_wait = sweep_slot;
+    end
+    ready_before = acc_ready;
+    valid_before = acc_valid;
 
     drive_upstream(up_take);
     dn_ready = next_ready();
@@ -1187,6 +1246,64 @@ module trb_slice_tb;
     if (bound_checks == 0) error("acc_ready was never judged against a stalled chain");
   endtask
 
+  // Abort pulses of one to ABORT_MIN - 1 cycles, at every offset from just
+  // before the first take to past the second window's staging. The second
+  // accept goes at the first to fourth cycle that the acc_ready rule allows.
+  task automatic abort_sweep();
+    longint lost_before;
+    longint kept_before;
+    longint spacing_min[4];
+    longint spacing_max[4];
+    int     trials;
+    lost_before   = aborted_lost;
+    kept_before   = aborted_kept;
+    traffic_on    = 1'b0;
+    lost_percent  = 0;
+    empty_percent = 30;
+    len_min       = WINDOW;
+    len_max       = WINDOW;
+    dn_mode       = DN_ALWAYS;
+    up_frags_max  = 1;
+    up_beats_max  = 2;
+    up_gap        = 0;
+    trials        = 0;
+    fill_buffer();
+
+    for (int slot = 0; slot < 4; slot++) begin
+      spacing_min[slot] = 1000;
+      spacing_max[slot] = 0;
+      for (int length = 1; length < ABORT_MIN; length++) begin
+        for (int offset = -length; offset <= 2 * WINDOW + 4; offset++) begin
+          wait_drained(2000);
+          while (!acc_ready) wait_cycles(1);
+
+          // first accept a few cycles ahead, so that the pulse may lead it
+          sweep_from  = cycle + length + 2;
+          pulse_first = sweep_from + 1 + offset;
+          pulse_last  = pulse_first + length - 1;
+          read_end    = 0;
+          sweep_take  = 0;
+          sweep_slot  = slot;
+          sweep_wait  = 0;
+          sweep_due   = 2;
+          while (sweep_due > 0 || cycle < pulse_last) wait_cycles(1);
+
+          if (sweep_spacing < spacing_min[slot]) spacing_min[slot] = sweep_spacing;
+          if (sweep_spacing > spacing_max[slot]) spacing_max[slot] = sweep_spacing;
+          trials++;
+        end
+      end
+    end
+    wait_drained(2000);
+
+    foreach (spacing_min[slot])
+      note($sformatf("abort sweep: accept spacing %0d to %0d cycles at legal cycle %0d", spacing_min[slot],
+                     spacing_max[slot], slot + 1));
+    note($sformatf("abort sweep: %0d pulses, %0d fragments untouched and whole, %0d required lost, %0d open (%0d lost, %0d whole)",
+                   trials, sweep_count[LOSS_NONE], sweep_count[LOSS_MUST], sweep_count[LOSS_MAY],
+                   aborted_lost - lost_before - sweep_count[LOSS_MUST], aborted_kept - kept_before));
+  endtask
+
   task automatic run_abort();
     empty_percent = 30;
     len_min       = 1;
@@ -1225,6 +1342,8 @@ module trb_slice_tb;
     wait_drained(4000);
     note($sformatf("%0d fragments came out lost under acc_abort, %0d read late enough to come out whole", aborted_lost,
                    aborted_kept));
+
+    abort_sweep();
   endtask
 
   task automatic run_reset_core();
