@@ -302,10 +302,20 @@ module trb_window_reader
   assign idle      = (taken == 2'b00);
 
   // Accept-to-staging latency
+  // An abort in any cycle up to the check ends the read early, so a window
+  // is judged only when no abort met it.
+`ifndef SYNTHESIS
+  logic [WINDOW-1:0] abort_history;
+
+  always @(posedge clk) begin
+    abort_history <= {abort_history[WINDOW-2:0], acc_abort};
+  end
+
   for (genvar n = 1; n <= WINDOW; n++) begin : g_latency
-    staging_latency: assert property (@(posedge clk) disable iff (!rst_n || acc_abort)
+    staging_latency: assert property (@(posedge clk) disable iff (!rst_n || acc_abort || (|abort_history[n-1:0]))
       $past(acc_valid && !active && !pending && !acc_lost && !acc_abort && (acc_len == 3'(n)), n + 1)
       |-> (stage_enable[n-1] | stage_enable[WINDOW+n-1]));
   end
+`endif
 
 endmodule
