@@ -839,7 +839,7 @@ module trb_slice_tb;
   // last read of the window ahead of it, one crossing a cycle. A pulse from
   // its take to its last read finds it taken, queued or reading, so the
   // fragment must come out lost. Its data is still on the way to staging for
-  // two more edges, where the specification leaves the outcome open.
+  // two more edges, and either outcome is taken there.
   function automatic int pulse_loss(input longint take, input longint last_read);
     if (pulse_last < take || pulse_first > last_read + 2) return LOSS_NONE;
     if (pulse_first <= last_read) return LOSS_MUST;
