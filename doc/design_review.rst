@@ -11,7 +11,8 @@ it, at the limits, on errors and at mode changes, and by recomputing its
 budgets. Each finding below was shown with a failing case. Findings R1 to R12
 concern the plan. S1 to S4 were found later in the details of the interfaces,
 and F1 to F13 while the design was built, placed, tested and closed. C1 to C8
-were found in the routed levels of runs r13 and r15.
+were found in the routed levels of runs r13 and r15, and V1 to V5 in the
+verification and records left open at release 1.0.
 Every fix is part of the Monywa-TRB specification and interface, and a finding
 stays open until the test or run that covers it passes. The review was made at
 the planned window W = 5, which was set to 7 at the first synthesis. The cases
@@ -448,3 +449,43 @@ named by their ``+test`` value, flow runs by their make target.
      - With the designed tree (C1) and repeaters (C4) the path meets setup;
        no RTL change was needed. Sign-off setup is +0.334 ns.
      - run r17
+   * - V2
+     - The assertion ``staging_latency`` fired on short aborts
+     - The window reader's accept-to-staging assertion was disabled only
+       while ``acc_abort`` was high. A pulse of 1 to 11 cycles that ends
+       before the check cuts the read short, and the assertion then fires
+       on the missing staging write: the slice bench's abort sweep stops at
+       88,850 ns on ``g_latency[7]``.
+     - low
+     - The disable also covers the n cycles before the check, through an
+       abort history that exists only outside synthesis (commit ecb3f2c).
+       The synthesized netlists of both levels are unchanged (slice
+       ``1_2_yosys.v`` sha1 a49dab83, top 5777b4b1, the same before and
+       after).
+     - Slice ``+test=abort`` (1,100 pulses of 1 to 11 cycles over every
+       offset of two full windows at accept spacings of 3 to 9 cycles, 2,200
+       fragments judged), ``make staging-assertion-check`` (the old
+       assertion fails the abort run, the new one fires on a copy with the
+       access step one register late)
+   * - V3
+     - Two slice mutants survive the slice's own bench
+     - Survivor 9 leaves the slice's ``clk_bx`` input register without its
+       reset. Survivor 27 lets a lost window read the latency buffer
+       (``start_lost`` stuck at 0 in ``sram_read``).
+     - low
+     - No port sequence within the specification shows either, so both stay
+       open. Survivor 9 changes only the word held at the last reset edge
+       and the edge after it, which reaches the buffer only if ``bx_wen`` is
+       high in the first two edges after ``rst_bx_n`` rises. The interface
+       now excludes that, and the top writes first at the seventh edge.
+       Tried with the mutant planted: a first write at the first edge
+       (caught, outside the specification), the second and the fourth (no
+       difference). Survivor 27 changes only ``B_DOUT``, the read register
+       and a staging line whose mask the lost close clears, and the macro
+       model has no read-write conflict. Tried: the twelve runs (707 extra
+       reads in the abort run) and 40 lost windows aimed at the address
+       being written, then read back, each compared cycle by cycle with the
+       unchanged RTL. A lost window just before a BIST start was not run.
+       The probe bench bound into the macro models catches 27, but it does
+       not count at a release.
+     - Slice mutants: 28 of 30 by the slice's own bench, control 20 of 20

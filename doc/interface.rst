@@ -328,7 +328,7 @@ Port              Dir   Width             Clock         Function
 ``rst_bx_n``      in    1                 ``clk_bx``    synchronous reset, already synchronized by the top
 ``bx_obj``        in    128               ``clk_bx``    this slice's object bits, registered in the slice
 ``bx_waddr``      in    9                 ``clk_bx``    write address from the top's crossing counter
-``bx_wen``        in    1                 ``clk_bx``    write enable, low in reset and during BIST
+``bx_wen``        in    1                 ``clk_bx``    write enable, low in reset, in the first two edges after it and during BIST
 ``acc_valid``     in    1                 ``clk_core``  one-cycle start of a window read
 ``acc_addr``      in    9                 ``clk_core``  first (oldest) crossing, straight to ``B_ADDR``
 ``acc_len``       in    3                 ``clk_core``  window length, 1 to ``WINDOW``
@@ -360,7 +360,8 @@ Port              Dir   Width             Clock         Function
 -------------
 
 The top asserts ``acc_valid`` for one cycle, and only when every reader showed
-``acc_ready`` in the previous cycle. A slice takes every ``acc_valid``. With
+``acc_ready`` in the previous cycle, so two ``acc_valid`` cycles are never
+adjacent. A slice takes every ``acc_valid``. With
 ``acc_lost`` = 0 it reads ``acc_len`` crossings from ``acc_addr`` upward,
 modulo 512, one a cycle, and builds the fragment from them. With ``acc_lost``
 = 1 it reads nothing and sends a one-beat fragment with mask 0 and the lost bit.
