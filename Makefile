@@ -319,6 +319,41 @@ FLAT_CHECKS = CHECK_TOP_NETLIST=$(top_FINAL)_diodes.v CHECK_SLICE_NETLIST=$(SLIC
   CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/6_eco_after.@CORNER@.spef CHECK_PARASITICS=extracted
 
 # ==============================================================================
+# Worst paths of a run
+# ==============================================================================
+
+# The worst setup paths at slow and hold paths at fast of each level, on the
+# netlist and parasitics that its sign-off run read, split into cells and
+# wires and checked against sign-off's worst slack. Three paths for func, one
+# for shift and mbist.
+PATHS_WORK    = $(CHECK_WORK)/paths
+PATHS_SIGNOFF = build/signoff
+PATHS_LEVELS  = trb_slice trb_top
+
+.PHONY: release-paths
+release-paths:
+	mkdir -p $(PATHS_WORK)
+	status=0; reports=""; \
+	for level in $(PATHS_LEVELS); do \
+	  for mode in func shift mbist; do \
+	    for corner in slow fast; do \
+	      case $$corner in slow) name=slow_1p08V_125C;; fast) name=fast_1p32V_m40C;; esac; \
+	      log=$(PATHS_WORK)/$$level.$$mode.$$corner.log; \
+	      PATHS_LEVEL=$$level PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_COUNT=3 \
+	      PATHS_NETLIST=$(PATHS_SIGNOFF)/$$level/layout/final.v \
+	      PATHS_SPEF=$(PATHS_SIGNOFF)/$$level/parasitics/$$name.spef \
+	      PATHS_SLICE_LIB=$(SLICE_VIEWS)/trb_slice_$$corner.lib \
+	      sta -no_init -no_splash -exit scripts/release_paths.tcl > $$log 2>&1 || status=1; \
+	      reports="$$reports --report $$level:$$mode:$$corner:$$log"; \
+	    done; \
+	  done; \
+	done; \
+	python3 scripts/release_paths.py --signoff $(PATHS_SIGNOFF) --count-of func=3 --count 1 $$reports \
+	  > $(PATHS_WORK)/paths.txt || status=1; \
+	tail -1 $(PATHS_WORK)/paths.txt; \
+	exit $$status
+
+# ==============================================================================
 # Documentation picture
 # ==============================================================================
 
