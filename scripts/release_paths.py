@@ -25,7 +25,7 @@ import sys
 
 NUMBER = r"-?\d+\.\d+"
 STEP = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+([\^v])\s+(\S+)\s+\((.*)\)\s*$")
-LABEL = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+([a-z][a-z ()/_-]*)$")
+LABEL = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+(?:[\^v]\s+)?([a-z][a-z ()/_-]*)$")
 TIME = re.compile(rf"^\s*({NUMBER})\s+(data arrival time|data required time)$")
 SLACK = re.compile(rf"^\s*({NUMBER})\s+slack \((MET|VIOLATED)\)$")
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
