@@ -449,6 +449,31 @@ named by their ``+test`` value, flow runs by their make target.
      - With the designed tree (C1) and repeaters (C4) the path meets setup;
        no RTL change was needed. Sign-off setup is +0.334 ns.
      - run r17
+   * - V1
+     - A top-level mutant in the slice's formatter survives
+     - Mutant 91 sticks ``!frag_valid`` at 0 in ``out_advance`` of slice 1's
+       formatter, so the output register loads only while the fragment
+       buffer behind it is ready. It acts only when that buffer is full
+       exactly at a fragment boundary, with the output register empty and
+       a beat waiting. The slice then runs one beat behind until the buffer
+       drains, and a two-beat fragment frees its staging buffer one to five
+       cycles late.
+     - low
+     - No check at the top's ports can see it, so it stays open; no design
+       change. The lag hides behind the beats already queued, since the
+       formatter outruns the builder, and a late staging release could
+       delay only an accept two events behind the oldest, which the
+       builder's two queued descriptors hold back until the slice has
+       drained. Compared cycle by cycle at every top output with the
+       mutant planted: the twelve runs, 5,995 runs of an exploratory test
+       that is not kept in the repository, with dense and rule-breaking
+       accepts, long ``ro_ready`` stalls and derandomizer-full
+       stalls (the mutant's state reached in at least 889, the staging
+       release moved in 20, no output moved), and 451 runs of sign-off's
+       own mutated netlist. This is simulation, not a proof. At the slice's
+       ports the late release shows in ``acc_ready``, which does not count
+       for the top.
+     - Top mutants: 30 of 30, control 19 of 20 (run r26)
    * - V2
      - The assertion ``staging_latency`` fired on short aborts
      - The window reader's accept-to-staging assertion was disabled only

@@ -183,7 +183,7 @@ one.
 An event is read only after its trailer has been written. The banks have no
 spare bit, so the read side finds the end of each event from the window length
 and flags in header 0 and from the mask word of each fragment, and drives
-``ro_last`` from that count. A prefetch buffer of six beats sits between the
+``ro_last`` from that count. A prefetch buffer of five beats sits between the
 banks and the output register. The output register and its prefetch buffer
 are enabled directly by ``ro_ready``, so the link runs at one beat per cycle
 while every output comes from a flip-flop.
