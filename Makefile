@@ -348,7 +348,7 @@ release-paths:
 	    done; \
 	  done; \
 	done; \
-	python3 scripts/release_paths.py --signoff $(PATHS_SIGNOFF) --count-of func=3 --count 1 $$reports \
+	python3 scripts/release_paths.py --signoff $(PATHS_SIGNOFF) --count-of func=3 --count 1 --run $(ECOIR_RUN) $$reports \
 	  > $(PATHS_WORK)/paths.txt || status=1; \
 	tail -1 $(PATHS_WORK)/paths.txt; \
 	exit $$status

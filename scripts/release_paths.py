@@ -222,7 +222,13 @@ def main():
     parser.add_argument("--count-of", action="append", default=[], help="MODE=N, paths a report of that mode")
     parser.add_argument("--signoff", help="folder of the sign-off runs (build/signoff)")
     parser.add_argument("--excerpt", type=int, default=1, help="paths a report shown stage by stage")
+    parser.add_argument("--run", default="unnamed", help="the run's name, for the first line")
     args = parser.parse_args()
+
+    print(f"Written by scripts/release_paths.py (make release-paths) from the sign-off runs of run {args.run}.")
+    print("Paths from sta on each level's sign-off netlist and parasitics; 'wire' is the increment at an")
+    print("input pin, 'cell' the arc to the output pin after it (a port's line is its driver).")
+    print()
 
     counts = {}
     for item in args.count_of:
