@@ -514,3 +514,40 @@ named by their ``+test`` value, flow runs by their make target.
        The probe bench bound into the macro models catches 27, but it does
        not count at a release.
      - Slice mutants: 28 of 30 by the slice's own bench, control 20 of 20
+   * - V4
+     - The release record held no timing path
+     - Release 1.0 recorded each level's worst slacks only. Which paths
+       bind, how their clocks arrive and whether cells or wires make their
+       delay could be read only from a build.
+     - low
+     - ``make release-paths`` reports, from each level's sign-off netlist
+       and extraction, the three worst ``func`` paths for setup at slow and
+       hold at fast and the worst of ``shift`` and ``mbist``, with the clock
+       arrivals and the data path's cell and wire delay, and fails when its
+       worst slack lies more than 5 ps from sign-off's. On run r26 every
+       worst slack agrees within 4.5 ps. The run record gives the paths
+       and what limits each.
+     - ``make release-paths`` on runs r25 (refused a line it did not read
+       until commit 3cec0ac) and r26, ``runs/r26_paths.txt``
+   * - V5
+     - The top column's utilization was not measured, and the top's BIST
+       check read an estimate
+     - The cell-class script gave the top's utilization over all rows,
+       channels included (33.2% routed in run r26), which says nothing of
+       the column against its 52% target. The top's BIST configuration
+       added 15.67 mW a slice, an early estimate, where the slice's own
+       BIST run measures 14.29 mW.
+     - low
+     - The script splits the top at the west edge of slice 0 and gives the
+       column's cells over the column's rows less macros, halos and hard
+       blockages, and the channels' cells apart. In run r26 the column is
+       at 48.1% placed (14,524 cells), 53.2% after the tree and 54.2%
+       routed (16,537 cells), where the tree (1,339 cells), repair and hold
+       buffers come on top of the synthesized fill; the channels hold
+       2,551 cells at 5.3%, most of them antenna cells and repeaters.
+       ``make signoff-bist`` now writes the top's BIST configuration from
+       the slice's BIST report (``scripts/bist_top_config.py``, which fails
+       on a missing or failed report). In run r26 the slices read
+       14.29 mW and the top's BIST run draws 75.31 mW with a drop of
+       1.58 mV, against 80.85 mW and 1.64 mV at the estimate (run r24).
+     - ``make cell-classes`` and ``make signoff-bist`` in run r26

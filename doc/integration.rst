@@ -13,7 +13,9 @@ Monywa-TRB integration notes
 These notes give what a chip team needs to place, power, clock, constrain
 and test the block. Every figure names the run that made it: run r24 for
 the top level ``trb_top`` and for the slice ``trb_slice``, on the databases
-that each level's IR ECO wrote. A figure that follows from the
+that each level's IR ECO wrote. The release run r26 built the same
+netlists and repeated those figures, and names the one that moved, the
+BIST run's power. A figure that follows from the
 constraints or the RTL names that source instead. The function, ports and
 registers are given in the Monywa-TRB specification and the Monywa-TRB
 interface, and this document does not repeat them.
@@ -184,8 +186,8 @@ The power sign-off of run r24 gives 100.15 mW at the typical corner on the
 power-virus run, with each slice at the 18.68 mW of its own run (r24). That
 is 83.5 mA through each rail, and 104.3 mA at 1.25 times the power, the
 margin the drop limit is set at (Monywa-TRB specification, section 7.4).
-The BIST run draws 80.85 mW (67.4 mA) on run r24's top before its IR ECO
-(database ``eco4``).
+The BIST run draws 75.31 mW (62.8 mA) on run r26's top before its IR ECO
+(database ``eco4``), with each slice at the 14.29 mW of its own BIST run.
 
 The sign-off's drop analysis of run r24 fed each rail at all 62 of its
 TopMetal2 pin shapes, the six taps and the 56 strap ends, and found
@@ -423,8 +425,8 @@ test as follows, with the registers of the Monywa-TRB interface, section 4.
 The test takes 20,496 core cycles plus the ``clk_bx`` handshake (derived
 in the specification). In the bench's BIST run of run r24's sign-off it
 lasted from 42,158.7 ns to 220,858.3 ns, 178.7 us. It runs in mode
-``mbist`` at the clocks of ``func``, and draws 80.85 mW at the typical
-corner (run r24, on the top before its IR ECO), below the power virus.
+``mbist`` at the clocks of ``func``, and draws 75.31 mW at the typical
+corner (run r26, on the top before its IR ECO), below the power virus.
 
 =================
 8. Timing model

@@ -261,6 +261,26 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0 / 0
      - 409,621 / 353,735
      - release 1.0; every step passed, four configurations SIGNOFF PASS with the release bars
+   * - r25
+     - slice / top
+     - make release rehearsed from a clean checkout (5577a20) on the replaced machine, stopped after the top's sign-off
+     - +0.120 / +0.234
+     - 0.000
+     - +0.055 / +0.038
+     - -
+     - 0 / 0
+     - 409,621 / 353,735
+     - r24's figures repeat; path report and top BIST configuration tried on its build
+   * - r26
+     - slice / top
+     - make release from a clean checkout (8aadc10), 3 h 27 min
+     - +0.120 / +0.234
+     - 0.000
+     - +0.055 / +0.038
+     - -
+     - 0 / 0
+     - 409,621 / 353,735
+     - release 1.1; every step passed, four configurations SIGNOFF PASS with the release bars; top BIST 75.31 mW
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -271,7 +291,8 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r16_slice_rebuilt.rst``, ``r17_top_clock_design.rst``,
 ``r18_release_attempt.rst``, ``r19_clean_signoff.rst``, ``r20_closure.rst``,
 ``r21_clean_signoff.rst``, ``r22_input_hold_ir_eco.rst``,
-``r23_release_attempt.rst``, ``r24_release.rst``.
-In r09 and r11 to r24, WNS, TNS and hold are the sign-off run's, on extracted
+``r23_release_attempt.rst``, ``r24_release.rst``, ``r25_rehearsal.rst``,
+``r26_release.rst``.
+In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.
