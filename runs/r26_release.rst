@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r26: release run of 1.1 from a clean checkout, passing
-=====================================================
+======================================================
 
 ``make release ECOIR_RUN=r26`` ran as one command on a fresh clone of
 commit 8aadc10, with an empty build folder, on 8 threads::
