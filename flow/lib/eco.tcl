@@ -206,6 +206,91 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 puts "eco: [llength $moved_pins] clock pins moved to leaf buffers or given their own"
 
 # ==============================================================================
+# Memory input pins at the end of long nets
+# ==============================================================================
+
+# The kit's SRAM inputs allow 0.5952 ns of slew against the cells' 2.5 ns.
+# In run r35 one sg13g2_buf_4 in the top's logic drove the address bits of
+# both algorithm-buffer macros 420 to 500 um north (0.27 pF): 0.45 ns left
+# the buffer and 0.66 ns reached the pins. repair_design on the extraction
+# leaves such a net as it is, since it judges the buffers that it would
+# insert on wire-load models without the wire (EST-0027), and the placement
+# estimates had read the net as met. With ECO_MACRO_PIN_SLEW (ns), each
+# input pin of a cell that matches ECO_MACRO_PIN_MASTERS whose extracted
+# slew exceeds it moves, with the other such pins of its net, to a new
+# ECO_MACRO_PIN_BUFFER placed at their centroid and legalized with the
+# round's other new cells. The long wire then ends on the buffer's input.
+proc eco_macro_pin_buffers {block} {
+  set limit   $::env(ECO_MACRO_PIN_SLEW)
+  set master  [[ord::get_db] findMaster $::env(ECO_MACRO_PIN_BUFFER)]
+  if {$master eq "NULL"} {
+    error "eco: no master $::env(ECO_MACRO_PIN_BUFFER)"
+  }
+  set macros [get_cells -filter "ref_name =~ $::env(ECO_MACRO_PIN_MASTERS)" *]
+  if {[llength $macros] == 0} {
+    error "eco: no cell matches $::env(ECO_MACRO_PIN_MASTERS)"
+  }
+  set over [dict create]
+  foreach cell $macros {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $limit} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net   [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      dict lappend over [$net getName] [list $iterm [get_full_name $pin] $slew]
+    }
+  }
+  set added {}
+  set nets  {}
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set number 0
+    while {[$block findInst eco_pinbuf_$number] ne "NULL"} {
+      incr number
+    }
+    set buffer_name eco_pinbuf_$number
+    set sx 0
+    set sy 0
+    foreach entry $pins {
+      lassign [[lindex $entry 0] getAvgXY] -> x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $pins]
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set branch [odb::dbNet_create $block ${buffer_name}_net]
+    $buffer setLocation [expr {round($sx / $count)}] [expr {round($sy / $count)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach entry $pins {
+      lassign $entry iterm pin_name slew
+      $iterm disconnect
+      $iterm connect $branch
+      puts [format "eco: %s at %.3f ns from %s to %s" $pin_name $slew $name $buffer_name]
+    }
+    lappend added $buffer_name
+    lappend nets $net $branch
+  }
+  puts "eco: [llength $added] buffers for memory pins over [format %.3f $limit] ns"
+  list $added $nets
+}
+
+# Only outside the setup rounds: a setup round sizes on the extraction, and
+# it must see every net's extracted wires.
+if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""
+    && $::env(ECO_MODE) ne "setup"} {
+  lassign [eco_macro_pin_buffers $block] added nets
+  set new_buffers [concat $new_buffers $added]
+  set touched [concat $touched $nets]
+}
+
+# ==============================================================================
 # Repair
 # ==============================================================================
 
@@ -449,6 +534,16 @@ if {$mode eq "repair"} {
   # the first rounds had read as met.
   repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing_helper -hold
+  # With ECO_SETUP_REPAIR_DESIGN, slew, capacitance and fan-out are repaired
+  # last: the round routes the nets of its resized cells again, and in run
+  # r35 that took u_builder.bd_data[34] from under its limit to 301.5 fF
+  # against 300, which the margins now hold off. It comes last because once
+  # repair_design has inserted a buffer the timer drops the extraction for
+  # wire-load models (EST-0027): placed first, in run r36, the setup repair
+  # then read no violation and the round ended at -0.981 ns.
+  if {[info exists ::env(ECO_SETUP_REPAIR_DESIGN)] && $::env(ECO_SETUP_REPAIR_DESIGN)} {
+    eco_repair_design
+  }
   eco_legalize $before
   check_placement -verbose
   puts "eco: after setup repair, extracted"

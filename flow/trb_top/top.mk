@@ -123,8 +123,16 @@ top-finish: top-route
 # r20: bx_algo[50] into a column register at -0.019 ns flat where the round
 # read +0.014 ns). Up to run r26 the top took four rounds, the first on
 # global-route estimates.
+#
+# The first round also gives each memory input pin whose extracted slew
+# exceeds 0.476 ns, the kit's SRAM limit of 0.5952 ns less SLEW_MARGIN's
+# 20%, a sg13g2_buf_4 beside it (flow/lib/eco.tcl), and the second round
+# repairs slew, capacitance and fan-out after setup and hold. Run r35 ended
+# with 13 SRAM address and data pins at up to 0.663 ns and one register
+# output at 301.5 fF.
 TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14 HOLD_SLACK_MARGIN=0.06 ECO_INPUT_HOLD_SHIFT=0.1 \
-  ECO_DONT_USE=sg13g2_buf_1,sg13g2_buf_2
+  ECO_DONT_USE=sg13g2_buf_1,sg13g2_buf_2 ECO_MACRO_PIN_SLEW=0.476 'ECO_MACRO_PIN_MASTERS=RM_IHPSG13_*' \
+  ECO_MACRO_PIN_BUFFER=sg13g2_buf_4 ECO_SETUP_REPAIR_DESIGN=1
 $(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
 $(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=setup))
 top_FINAL_VARIANT = eco2
