@@ -20,12 +20,15 @@ set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 # ==============================================================================
 
 # Buffers named by the resizer (repair_design, repair_timing, the port
-# buffers and the repair during timing-driven global placement) and by the
-# scan stitching's port buffers. Synthesis names its cells _<n>_.
+# buffers and the repair during timing-driven global placement), by the
+# scan stitching's port buffers and by the routed rounds beside memory
+# input pins (eco_pinbuf_<n>, flow/lib/eco.tcl; run r36's top failed this
+# check with 28 of them unclassified before they were named here).
+# Synthesis names its cells _<n>_.
 set repair_names {
   {^fanout\d+$} {^wire\d+$} {^max_cap\d+$} {^max_length\d+$} {^load_slew\d+$}
   {^rebuffer\d+$} {^split\d+$} {^input\d+$} {^output\d+$} {^place\d+$}
-  {^scan_\w+_buffer$} {^long_net_buf\d+$}
+  {^scan_\w+_buffer$} {^long_net_buf\d+$} {^eco_pinbuf_\d+$}
 }
 set hold_names      {{^hold\d+$}}
 set synthesis_names {{^_\d+_$}}
