@@ -604,11 +604,18 @@ named by their ``+test`` value, flow runs by their make target.
        uncertainty, and each level has two routed rounds on the extraction:
        slew, capacitance and hold, then setup by sizing and hold. Run r28's
        first round showed that, with ``buf_1`` and ``buf_2`` left out, the
-       fan-out repair took delay cells (fixed in commit 6ba69c5).
+       fan-out repair took delay cells (fixed in commit 6ba69c5). At the
+       top, run r35 left 13 SRAM inputs at up to 0.663 ns of slew (0.5952
+       allowed) at the end of 500 um wires that the placement estimates
+       read short and the extraction-based ``repair_design`` does not see;
+       the first round now puts an ``sg13g2_buf_4`` beside each SRAM input
+       over 0.476 ns, and the second round repairs slew, capacitance and
+       fan-out after its setup and hold repair (commit 06c6c31).
      - Runs r27, r28, r30 (slice: +0.401 ns placed, +0.548 ns at the tree
-       stage, +0.616 ns at sign-off after two rounds) and r35 (top: +0.417 ns
-       after two rounds; its electrical check fails on 13 SRAM address pins,
-       open)
+       stage, +0.616 ns at sign-off after two rounds), r35 (top: +0.417 ns
+       after two rounds, electrical failed) and r36 (top: +0.437 ns and
+       +0.062 ns after two rounds, worst SRAM pin 0.516 ns, sign-off
+       passed)
    * - T4
      - The slice's clock trees were not designed
      - In run r26 ``clk_core`` reached the slice's flip-flops at 2.225 ns

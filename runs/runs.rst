@@ -361,6 +361,16 @@ area. A dash means the run did not reach the stage that gives the figure.
      - -
      - 358,705
      - top +0.417 / +0.051 ns after two rounds; electrical failed on 13 SRAM address pins
+   * - r36
+     - trb_top
+     - r35's base, the two routed rounds again (06c6c31), sign-off with --record
+     - +0.437
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 359,219
+     - a buffer beside each SRAM input over 0.476 ns in the first round, fan-out and capacitance repaired last in the second; sign-off passed, figures recorded
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -373,7 +383,8 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r21_clean_signoff.rst``, ``r22_input_hold_ir_eco.rst``,
 ``r23_release_attempt.rst``, ``r24_release.rst``, ``r25_rehearsal.rst``,
 ``r26_release.rst``, ``r27_slice_clock_tree.rst``,
-``r28_slice_replicated_selects.rst``, ``r35_rehearsal.rst`` (r29 to r35).
+``r28_slice_replicated_selects.rst``, ``r35_rehearsal.rst`` (r29 to r35),
+``r36_top_electrical.rst``.
 In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.

@@ -51,8 +51,15 @@ source $::env(FASTROUTE_TCL)
 source $::env(ECOIR_ROUTE_TCL)
 global_route -start_incremental
 
-# The clock trunks are placed by design and keep their buffers
-set moved [eco_ir_spread_clock_buffers $all_spots $::env(ECOIR_CLOCK_GAP) $::env(ECOIR_CLOCK_REACH) {clktrunk_*}]
+# The top's clock buffers all stay. Its column registers face the SRAMs,
+# whose clocks come early by design, so a moved buffer moves a register's
+# clock against an SRAM's: in run r36, moving clkbuf_sram_clk_core_column
+# 27 um took setup at derandomizer bank 1's A_MEN from +0.488 to +0.361 ns,
+# and with the trunk, root and SRAM buffers kept, moving
+# clkbuf_5_5__f_clk_core_column_regs 39 um cut its net from 0.328 to 0.128 pF,
+# brought wr_ptr[4]'s clock 0.19 ns earlier and took hold at bank 1 from
+# +0.159 to -0.035 ns at fast.
+set moved [eco_ir_spread_clock_buffers $all_spots $::env(ECOIR_CLOCK_GAP) $::env(ECOIR_CLOCK_REACH) {*}]
 eco_ir_write_except $moved $::env(RESULTS_DIR)/frozen_except.toml
 set nets {}
 foreach inst $moved {
