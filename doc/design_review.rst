@@ -585,10 +585,13 @@ named by their ``+test`` value, flow runs by their make target.
      - ``ro_data`` loads through a clock gate whose enable is the load
        condition, so ``ro_ready`` drives that gate, the enables of
        ``ro_last``, ``ro_valid``, the read index and the level counter,
-       whose two next values are formed ahead of it. Every port gets an
-       ``sg13g2_buf_4``. The port behaviour is unchanged.
+       whose two next values are formed ahead of it. The slice's ports get
+       an ``sg13g2_buf_4``; the top keeps release 1.1's port buffers, since
+       with a ``buf_4`` at each of its ports its global route stopped on
+       congestion (run r30), so ``ro_ready`` still enters through an
+       ``sg13g2_buf_1``. The port behaviour is unchanged.
      - Top bench unchanged and passing; run r35: +0.785 ns from ``ro_ready`` to
-       the clock gate's enable, ten loads
+       the clock gate's enable; run r37: +0.812 ns at slow
    * - T3
      - Repair left no margin, and the routed levels took seven and four
        rounds
@@ -653,8 +656,9 @@ named by their ``+test`` value, flow runs by their make target.
        ``clk_core``'s distribution, on the rebuilt slices. Not done in this
        release: the top keeps the distribution of release 1.1, balanced
        to the new slices' insertion through its views; open.
-     - Run r35: ``clk_core`` spreads 0.730 ns over all registers at the tree
-       stage with the rebuilt slices; a rebuilt distribution tried on
+     - Runs r35 and r37: ``clk_core`` spreads 0.730 ns over all registers at
+       the tree stage with the rebuilt slices, and the mean at the top's
+       registers is 3.982 ns; a rebuilt distribution tried on
        release 1.1's top reached the slices' farthest pin in 1.591 ns and
        the top's flip-flops in 3.593 ns, spread 0.489 ns (open)
    * - T6
@@ -672,7 +676,10 @@ named by their ``+test`` value, flow runs by their make target.
        top fed at the taps alone the drop is 5.26 mV on VDD and 4.99 mV on
        VSS, within the top's 12 mV.
      - r26's databases with the taps alone (sign-off's power and drop);
-       run r35 (sign-off fed each rail at its six taps)
+       run r37, the release run of 1.2: six taps a rail in the database and
+       the abstract, the drop fed there with the slices' current, 6.08 mV
+       on VDD and 5.59 mV on VSS, 6.675 mV with the slice's at 1.25 times
+       the power against 24 mV
    * - T7
      - The top's IR ECO moved no cell and cleared no hot spot
      - Rounds 1.0 and 1.1 left the top's worst places unchanged (1.78 mV on
@@ -687,5 +694,11 @@ named by their ``+test`` value, flow runs by their make target.
        spot found by query from sign-off's drop map, and keeps the straps
        over hot spots. On r26's top at six taps the worst places fall from
        5.264 to 3.118 mV on VDD and from 4.993 to 2.971 mV on VSS, and the
-       lowest hold slack from 38 to 21 ps.
-     - r26's databases with the taps alone; not yet run on a 1.2 top
+       lowest hold slack from 38 to 21 ps. On the 1.2 top the ECO moves no
+       clock buffer: in run r36, moving the column's buffers out of the hot
+       spots moved registers' clocks against the SRAMs' early clocks and
+       cost 0.076 ns of setup or 0.097 ns of hold.
+     - r26's databases with the taps alone; runs r36 and r37: 6.08 to
+       4.29 mV on VDD (-29%) and 5.59 to 3.45 mV on VSS (-38%) at the
+       same places, frozen unchanged but for the new straps, setup and
+       hold unchanged

@@ -11,11 +11,10 @@ Monywa-TRB integration notes
 ============
 
 These notes give what a chip team needs to place, power, clock, constrain
-and test the block. Every figure names the run that made it: run r24 for
-the top level ``trb_top`` and for the slice ``trb_slice``, on the databases
-that each level's IR ECO wrote. The release run r26 built the same
-netlists and repeated those figures, and names the one that moved, the
-BIST run's power. A figure that follows from the
+and test the block. Every figure names the run that made it: run r37, the
+release run of 1.2, for the top level ``trb_top`` and for the slice
+``trb_slice``, on the databases that each level's IR ECO wrote, unless a
+section names another run. A figure that follows from the
 constraints or the RTL names that source instead. The function, ports and
 registers are given in the Monywa-TRB specification and the Monywa-TRB
 interface, and this document does not repeat them.
@@ -59,27 +58,26 @@ and the corner's ``trb_slice_C.spef`` under each of ``u_slice0`` to
 2.1 Outline
 -----------
 
-The die of run r24 is 6,147.84 x 1,334.34 um with its origin at the
-south-west corner. The drawn layout reaches 0.24 um beyond the die on the
-west and east sides (well and implant of the edge fill cells), 0.63 um
-beyond it on the north side (TopMetal1 via landings of the grid) and
-2.00 um beyond it on the south side (the ends of two VSS straps on
-TopMetal1 that the IR ECO of run r24 added, at x = 3,610.64 and
-3,653.36 um). The placement grid of the chip must leave that margin and
-the kit's spacing to it.
+The die of run r37 is 6,144.00 x 1,334.34 um with its origin at the
+south-west corner (6,147.84 um wide up to release 1.1: the rebuilt slices
+are narrower). The drawn layout reaches 0.24 um beyond the die on the
+west and east sides (well and implant of the edge fill cells) and 0.63 um
+beyond it on the north and south sides (TopMetal1 via landings of the
+grid). The placement grid of the chip must leave that margin and the
+kit's spacing to it.
 
 2.2 Signal pins
 ---------------
 
-All 842 signal pins sit on three edges, as counted in run r24's database
+All 842 signal pins sit on three edges, as counted in run r37's database
 below. The pins are 0.2 um wide and reach 1 um into the block. No signal
 pin is on the east edge.
 
 =====  ======  ====  ======================  ==========  ======================================
 Edge   Layer   Pins  Span along the edge     Pitch (um)  Ports
 =====  ======  ====  ======================  ==========  ======================================
-north  Metal2  576   x 538.08 to 5,388.48    3.84 min    ``bx_algo``, ``bx_obj``
-south  Metal2   67   x 835.68 to 981.60      1.92 min    ``ro_data``, ``ro_last``,
+north  Metal2  576   x 538.08 to 5,384.64    3.84 min    ``bx_algo``, ``bx_obj``
+south  Metal2   67   x 835.68 to 977.76      1.92 min    ``ro_data``, ``ro_last``,
                                                          ``ro_ready``, ``ro_valid``
 west   Metal3  199   y 43.26 to 1,299.06     6.30 min    clocks, resets, ``trg_*``,
                                                          ``axi_*``, ``scan_*``, ``test_mode``
@@ -94,10 +92,10 @@ runs in bit order from west to east. The object bits step 3.84 um or
 Bits                 x (um)                  Over
 ===================  ======================  ====================
 ``bx_algo[63:0]``    538.08 to 833.28        top column
-``bx_obj[127:0]``    1,009.44 to 1,522.08    slice 0
-``bx_obj[255:128]``  2,298.24 to 2,810.88    slice 1
-``bx_obj[383:256]``  3,587.04 to 4,099.68    slice 2
-``bx_obj[511:384]``  4,875.84 to 5,388.48    slice 3
+``bx_obj[127:0]``    1,005.60 to 1,518.24    slice 0
+``bx_obj[255:128]``  2,294.40 to 2,807.04    slice 1
+``bx_obj[383:256]``  3,583.20 to 4,095.84    slice 2
+``bx_obj[511:384]``  4,872.00 to 5,384.64    slice 3
 ===================  ======================  ====================
 
 On the west edge the pins follow the order below from south to north, at a
@@ -121,18 +119,19 @@ y (um)                 Ports
 -------------------
 
 Most inputs present a few femtofarads (the timing model's median pin
-capacitance is 3.8 fF at the slow corner of run r24). A few ports drive a
+capacitance is 3.1 fF at the slow corner of run r37). A few ports drive a
 long wire from the west edge before their first buffer, and the model
-gives them the wire's capacitance. The largest in run r24's slow model are
+gives them the wire's capacitance. The largest in run r37's slow model are
 listed below.
 
 ====================================================================  ================
 Ports                                                                 Capacitance (pF)
 ====================================================================  ================
-``scan_out[11]``, ``scan_in[10]``, ``scan_in[7]``                     0.269 to 0.297
-``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]`` to ``scan_out[10]``   0.229 to 0.259
-other scan ports of slice 1 (7 to 13)                                 0.118 to 0.218
-``trg_bx[3]``, ``trg_bx[4]``, ``trg_bx[7]``, ``trg_bx[11]``           0.112 to 0.118
+``scan_in[19]``, ``scan_in[15]``                                      0.168 to 0.198
+``scan_in[16]``, ``scan_out[27]``, ``scan_in[14]``, ``scan_in[17]``,  0.107 to 0.142
+``scan_in[18]``, ``scan_in[20]``
+``trg_bx[0]`` to ``trg_bx[11]``                                       0.070 to 0.098
+``test_mode``, ``rst_bx_n``                                           0.058 to 0.059
 ====================================================================  ================
 
 =========
@@ -146,24 +145,26 @@ The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters
 at six TopMetal2 taps, three on the north side and three on the south side,
 over the top column and over the channels between slices 0 and 1 and
 between slices 2 and 3 (Monywa-TRB specification, section 9.3). The taps of
-run r24 are given below. Each lies on the rail's outermost TopMetal2 strap,
+run r37 are given below. Each lies on the rail's outermost TopMetal2 strap,
 right above a TopMetal1 strap of the same rail, and each is 8 um high.
+The middle and east taps lie 3.84 um further west than in release 1.1,
+with the narrower die.
 
 ====  =====  ======================  ==============  ==========
 Rail  Side   x (um)                  y (um)          Width (um)
 ====  =====  ======================  ==============  ==========
 VDD   north  479.60 to 483.60        1,318 to 1,326  4
-VDD   north  2,263.52 to 2,277.52    1,318 to 1,326  14
-VDD   north  4,841.12 to 4,855.12    1,318 to 1,326  14
+VDD   north  2,259.68 to 2,273.68    1,318 to 1,326  14
+VDD   north  4,837.28 to 4,851.28    1,318 to 1,326  14
 VDD   south  479.60 to 483.60        14 to 22        4
-VDD   south  2,263.52 to 2,277.52    14 to 22        14
-VDD   south  4,841.12 to 4,855.12    14 to 22        14
+VDD   south  2,259.68 to 2,273.68    14 to 22        14
+VDD   south  4,837.28 to 4,851.28    14 to 22        14
 VSS   north  471.60 to 475.60        1,306 to 1,314  4
-VSS   north  2,245.52 to 2,259.52    1,306 to 1,314  14
-VSS   north  4,823.12 to 4,837.12    1,306 to 1,314  14
+VSS   north  2,241.68 to 2,255.68    1,306 to 1,314  14
+VSS   north  4,819.28 to 4,833.28    1,306 to 1,314  14
 VSS   south  471.60 to 475.60        2 to 10         4
-VSS   south  2,245.52 to 2,259.52    2 to 10         14
-VSS   south  4,823.12 to 4,837.12    2 to 10         14
+VSS   south  2,241.68 to 2,255.68    2 to 10         14
+VSS   south  4,819.28 to 4,833.28    2 to 10         14
 ====  =====  ======================  ==============  ==========
 
 The taps are each rail's only pins, in the database and in the abstract.
@@ -183,36 +184,38 @@ edge, and the same holds for the south VDD taps.
 3.2 Current
 -----------
 
-The power sign-off of run r24 gives 100.15 mW at the typical corner on the
-power-virus run, with each slice at the 18.68 mW of its own run (r24). That
-is 83.5 mA through each rail, and 104.3 mA at 1.25 times the power, the
-margin the drop limit is set at (Monywa-TRB specification, section 7.4).
-The BIST run draws 75.31 mW (62.8 mA) on run r26's top before its IR ECO
-(database ``eco4``), with each slice at the 14.29 mW of its own BIST run.
+The power sign-off of run r37 gives 107.79 mW at the typical corner on the
+power-virus run, with each slice at the 20.66 mW of its own run (r37;
+18.68 mW in release 1.1). That is 89.8 mA through each rail, and 112.3 mA
+at 1.25 times the power, the margin the drop limit is set at (Monywa-TRB
+specification, section 7.4). The BIST run draws 83.33 mW (69.4 mA) on the
+routed top before its IR ECO, with each slice at the 16.43 mW of its own
+BIST run.
 
-Fed at the six taps alone, release 1.1's routed top (run r26, database
-``eco4``, with its grid's edge pins removed as the flow now does) drops
-0.439% (5.26 mV) on VDD and 0.416% (4.99 mV) on VSS under sign-off's
-analysis, against 1.78 and 1.65 mV when the 56 strap ends fed it too. The
-worst places lie in the top column between derandomizer bank 0 and
-algorithm lane 1, 500 to 650 um from the nearest tap. The currents that
-leave each tap (``make tap-currents``) are given below.
+Fed at its six taps alone, the routed top drops 0.507% (6.08 mV) on VDD
+and 0.465% (5.59 mV) on VSS under sign-off's analysis. The worst places
+lie in the top column: on VDD at its west edge (x = 1, y = 677 um), on
+VSS at the column's clock buffers south of derandomizer bank 0 (x = 262,
+y = 521 um), 500 to 650 um from the nearest tap. The IR ECO joins the
+column's TopMetal1 strap ends to the rail's next TopMetal2 strap and adds
+straps over the hot spots; it moves no cell. After it the worst drop is
+0.358% (4.29 mV) on VDD, at the same place, and 0.288% (3.45 mV) on VSS,
+at the same buffer. The currents that leave each tap of the hand-off
+database, after the ECO (``make tap-currents``), are given below.
 
 ====  =====  ======  ========  ========
-Rail  Side   x 480   x 2,270   x 4,848
+Rail  Side   x 482   x 2,267   x 4,844
 ====  =====  ======  ========  ========
-VDD   north  7.30    17.23     16.61
-VDD   south  6.36    18.48     17.45
-VSS   north  6.70    17.15     16.71
-VSS   south  5.75    18.94     18.19
+VDD   north  12.39   14.79     16.01
+VDD   south  13.96   15.90     16.78
+VSS   north  13.79   13.89     15.37
+VSS   south  14.58   15.52     16.69
 ====  =====  ======  ========  ========
 
 Currents are in mA, by tap position (x in um, rounded), and add up to the
-rail's 83.44 mA. The new IR ECO, tried on the same database,
-joins the column's TopMetal1 strap ends to the next TopMetal2 strap and
-lowers the worst drop to 3.40 mV on VDD and 3.13 mV on VSS; the column's
-taps then carry 12.3 to 13.8 mA each. These figures rest on release 1.1's
-layout; the routed top of release 1.2 has not yet been analysed.
+rail's 89.83 mA. Before the ECO the column's taps carried 6.07 to
+7.63 mA and the others 18.10 to 20.50 mA: the ECO's links let the column
+draw from its own taps.
 
 3.3 What the chip grid provides
 -------------------------------
@@ -222,9 +225,9 @@ drop limit of 24 mV per rail at 1.25 times the power-virus power is spent
 inside the block, measured from its pins: 15 mV in the top and 9 mV in a
 slice (Monywa-TRB specification, section 7.4). The chip's own drop up to the
 pins is outside that limit and must be budgeted by the chip. Fed at the six
-taps alone, release 1.1's top and a slice's own drop add up to 6.341 mV at
-1.25 times the power at slice 0 (VSS), and 4.696 mV after the new IR ECO,
-against 24 mV. The chip's straps must not cross the block on any layer
+taps alone, the top's and a slice's own drop add up to 6.675 mV at 1.25
+times the power at slice 0 (VDD) in run r37, and 4.736 mV at slice 3
+(VDD) after the IR ECO, against 24 mV. The chip's straps must not cross the block on any layer
 (section 9).
 
 ==========
@@ -259,29 +262,36 @@ no hold check. Hold margin is 50 ps for every clock, and the derates are
 4.2 Insertion delay
 -------------------
 
-The sign-off of run r24 gives the mean clock arrival at the top's own
+The sign-off of run r37 gives the mean clock arrival at the top's own
 registers, from the port, in the table below. The top's clock tree is the
-one that run r24 built.
+one that release 1.1 designed; the slices' trees are those of release 1.2
+(Monywa-TRB specification, section 9.4).
 
 =============  ==========  =========  ==========
 Clock          slow (ns)   typ (ns)   fast (ns)
 =============  ==========  =========  ==========
-``clk_core``   4.683       3.037      2.088
-``clk_axi``    4.440       2.895      2.008
-``clk_bx``     3.634       2.367      1.638
+``clk_core``   3.982       2.602      1.800
+``clk_axi``    3.747       2.439      1.683
+``clk_bx``     3.334       2.180      1.515
 =============  ==========  =========  ==========
 
-The timing model gives the earliest and latest arrival at the registers,
-slices included, as the clock-tree arcs of each clock pin, without derates
-and at a clock with no slew (run r24, rising edge).
+Release 1.1 (run r24) read 4.683, 4.440 and 3.634 ns at slow. The timing
+model gives the earliest and latest arrival at the registers, slices
+included, as the clock-tree arcs of each clock pin, without derates and at
+a clock with no slew (run r37, rising edge).
 
 =============  =====================  =====================
 Clock          slow, min to max (ns)  fast, min to max (ns)
 =============  =====================  =====================
-``clk_core``   4.093 to 4.881         1.832 to 2.169
-``clk_axi``    4.375 to 4.411         1.982 to 1.999
-``clk_bx``     3.009 to 3.958         1.414 to 1.799
+``clk_core``   3.332 to 4.372         1.551 to 1.990
+``clk_axi``    3.682 to 3.709         1.655 to 1.676
+``clk_bx``     2.761 to 3.480         1.302 to 1.610
 =============  =====================  =====================
+
+The spread of ``clk_core`` over all registers, the slices' included,
+exceeds the 0.35 ns of the design review (finding C1 and row T5): the
+top's column registers arrive after the slices'. It stays an open item of
+release 1.2.
 
 ===================
 5. Port constraints
@@ -326,8 +336,10 @@ The constraints drive every input, the clock ports included, with
 ``trg_warning``, which cross the chip and are loaded with 30 fF. The chip
 must not drive an input with less, nor load an output with more, without
 timing the block again. Every output comes from a flip-flop. The input
-``ro_ready`` drives the enables of the readout output register and its
-prefetch buffer directly (Monywa-TRB specification, section 4.3).
+``ro_ready`` drives, through its port buffer, the enable of the clock gate
+that loads the readout's data register and the enables of ``ro_last``,
+``ro_valid``, the read index and the level counter, ten loads (Monywa-TRB
+specification, section 4.3).
 
 5.3 Modes
 ---------
@@ -384,8 +396,8 @@ again.
 Every flip-flop of the block is on a scan chain, with one clock per chain.
 ``test_mode`` = 1 puts the clock gates' test enables on, and ``scan_en`` = 1
 selects the scan inputs; both are 0 in ``func`` and ``mbist``. The chains
-below are those of the slice of run r30 and the top of run r35, as the flow
-stitched them after global placement. In the top's netlist ``scan_in[7s + k]`` reaches chain k of
+below are those of run r37, as the flow stitched them after global
+placement. In the top's netlist ``scan_in[7s + k]`` reaches chain k of
 slice s, so ports 0 to 27 belong to the slices and ports 28 to 34 to the
 top's own logic.
 
@@ -427,10 +439,11 @@ test as follows, with the registers of the Monywa-TRB interface, section 4.
 #. Write ``CTRL`` = 1 to let accepts in again.
 
 The test takes 20,496 core cycles plus the ``clk_bx`` handshake (derived
-in the specification). In the bench's BIST run of run r24's sign-off it
+in the specification). In the bench's BIST run of run r37's sign-off it
 lasted from 42,158.7 ns to 220,858.3 ns, 178.7 us. It runs in mode
-``mbist`` at the clocks of ``func``, and draws 75.31 mW at the typical
-corner (run r26, on the top before its IR ECO), below the power virus.
+``mbist`` at the clocks of ``func``, and draws 83.33 mW at the typical
+corner (run r37, on the top before its IR ECO), below the power virus's
+107.79 mW.
 
 =================
 8. Timing model
@@ -465,30 +478,27 @@ which the chip adds.
 ``make handoff`` times every port both ways, with the model alone and flat
 with both levels' netlists and extractions, under the same port constraints,
 and fails when a group of ports differs by more than 50 ps in worst setup or
-hold slack. For run r24's IR ECO databases, in ``func`` and ``mbist`` at the
-slow and fast corners, every group agrees within 10 ps. Single ports differ
-by more than 50 ps only among the scan inputs, in 8 port checks at slow and
-1 at fast in each mode, where the model lumps a long wire of section 2.3
-into the pin. The largest is at ``scan_in[10]``, the scan input with the
-largest wire capacitance. The model sees its data 99 ps worse in setup and
-90 ps better in hold at slow, and 53 ps worse in setup at fast. The
-comparison's slacks are not sign-off's: the model has no registers whose
-mean clock arrival a port budget could follow, so both views take the port
-delays from the clock edge, as a chip's constraints written at its own clock
-pins would, and each register's insertion delay lands in the slack. An
-output's setup slack there is therefore about the insertion delay short (the
-readout outputs read -1.594 ns flat and -1.588 ns in the model at slow on
-run r24), while the block's sign-off of run r24, with its budgets at the
-mean arrival, meets every output's setup at slow on the same database, by
-1.284 ns at the worst output ``scan_out[21]`` and by 3.323 ns at the readout
-outputs. What the comparison judges is the difference between the views. A
-model written from the placed database of run r17 failed the comparison in
-17 of the 18 judged groups at slow and in all 18 at fast.
+hold slack. For run r37's IR ECO databases, in ``func`` and ``mbist`` at the
+slow and fast corners, every group agrees within 6 ps. Single ports differ
+by more than 50 ps only at ``scan_in[19]``, the port with the largest wire
+capacitance of section 2.3, in 2 port checks at slow in each mode and none
+at fast: the model sees its data 56 ps worse in setup and 55 ps better in
+hold at slow. The comparison's slacks are not sign-off's: the model has no
+registers whose mean clock arrival a port budget could follow, so both
+views take the port delays from the clock edge, as a chip's constraints
+written at its own clock pins would, and each register's insertion delay
+lands in the slack. An output's setup slack there is therefore about the
+insertion delay short (the readout outputs read -0.732 ns flat and
+-0.726 ns in the model at slow on run r37), while the block's sign-off of
+run r37, with its budgets at the mean arrival, meets every output's setup
+at slow on the same database, by 1.691 ns at the worst output
+``scan_out[22]``. What the comparison judges is the difference between the
+views. A model written from the placed database of run r17 failed the
+comparison in 17 of the 18 judged groups at slow and in all 18 at fast.
 
-Run r24's sign-off meets hold by 38 ps at the fast corner, on paths into
-the column's SRAMs. Its closest path from a port, from the input
-``trg_bx[2]`` to the top's accept FIFO, meets hold by 59 ps. The path
-starts at a port, so the model's hold check of that input includes it.
+Run r37's sign-off meets hold by 62 ps at the fast corner, on a path into
+derandomizer bank 0 (``hold_data[2]`` to ``A_DIN[2]``), before and after
+the IR ECO.
 
 8.3 What the model leaves out
 -----------------------------

@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 r36: the top's routed rounds with buffers at the memory pins, recorded
-=====================================================================
+======================================================================
 
 Run r35's top failed sign-off's electrical check on 13 SRAM input pins
 (up to 0.663 ns of slew against the kit's 0.5952 ns at slow) and one

@@ -371,6 +371,16 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 359,219
      - a buffer beside each SRAM input over 0.476 ns in the first round, fan-out and capacitance repaired last in the second; sign-off passed, figures recorded
+   * - r37
+     - both
+     - release run of 1.2, clean clone of 5428cd0, make release
+     - +0.437
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 359,219
+     - every step passed in 1 h 58 min; the four configurations SIGNOFF PASS with the release bars
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -384,7 +394,7 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r23_release_attempt.rst``, ``r24_release.rst``, ``r25_rehearsal.rst``,
 ``r26_release.rst``, ``r27_slice_clock_tree.rst``,
 ``r28_slice_replicated_selects.rst``, ``r35_rehearsal.rst`` (r29 to r35),
-``r36_top_electrical.rst``.
+``r36_top_electrical.rst``, ``r37_release.rst``.
 In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r07 and r08 the
 slice's figure comes first.
