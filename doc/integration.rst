@@ -195,8 +195,9 @@ BIST run.
 Fed at its six taps alone, the routed top drops 0.507% (6.08 mV) on VDD
 and 0.465% (5.59 mV) on VSS under sign-off's analysis. The worst places
 lie in the top column: on VDD at its west edge (x = 1, y = 677 um), on
-VSS at the column's clock buffers south of derandomizer bank 0 (x = 262,
-y = 521 um), 500 to 650 um from the nearest tap. The IR ECO joins the
+VSS at the column's clock buffers just north of derandomizer bank 0
+(x = 262, y = 521 um), 820 and 550 um in a straight line from the nearest
+tap. The IR ECO joins the
 column's TopMetal1 strap ends to the rail's next TopMetal2 strap and adds
 straps over the hot spots; it moves no cell. After it the worst drop is
 0.358% (4.29 mV) on VDD, at the same place, and 0.288% (3.45 mV) on VSS,

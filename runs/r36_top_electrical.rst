@@ -7,7 +7,8 @@ Run r35's top failed sign-off's electrical check on 13 SRAM input pins
 register output (301.5 fF against 300 fF). Run r36 repeated the top's two
 routed rounds from r35's routed base, in r35's build (the slice of run r30,
 commit 7f12f9d's top), with commits 06c6c31 and 088d2d6, and then wrote
-the top's and the top ECO's sign-off figures to ``runs/signoff.csv``. The
+the top's and the top ECO's sign-off figures to ``runs/signoff.csv``
+(commit 5428cd0, from which the release run r37 reproduced them). The
 base, the slice and everything before the rounds are r35's, unchanged.
 
 Cause
