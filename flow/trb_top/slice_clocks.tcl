@@ -21,50 +21,54 @@ proc liberty_insertion {file pin} {
   return $delays
 }
 
-# Insertion delay from the slice's clock pin to its sinks at one corner, as
-# {min mean max} in ns: the mean over its flip-flops, the extremes over its
-# flip-flops and macros. The views' clock report gives them. The placed
-# slice's abstract has no such report, and its Liberty view's clock-tree
-# paths stand in, with their midpoint as the mean.
-proc slice_insertion {corner clock} {
-  set lib ""
+# The slice's Liberty view at one corner
+proc slice_liberty {corner} {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
     if {[string match *trb_slice_*.lib $file]} {
-      set lib $file
+      return $file
     }
   }
-  if {$lib eq ""} {
-    utl::error FLW 941 "No Liberty view of the slice at the $corner corner"
-  }
-  set report [file join [file dirname $lib] trb_slice_clocks.txt]
-  if {![file exists $report]} {
-    utl::warn FLW 942 "No $report, the slice's Liberty view gives its insertion delay"
-    lassign [liberty_insertion $lib $clock] low high
+  utl::error FLW 941 "No Liberty view of the slice at the $corner corner"
+}
+
+# The views' clock report, or nothing beside the placed slice's abstract
+proc slice_clock_report {} {
+  set report [file join [file dirname [slice_liberty slow]] trb_slice_clocks.txt]
+  return [expr {[file exists $report] ? $report : ""}]
+}
+
+# Insertion from the slice's clock pin to one kind of its sinks (flops or
+# macros) at one corner, as {min mean max} in ns. The views' clock report
+# gives the mean, the latest arrival and their spread. The placed slice's
+# abstract has no such report, and its Liberty view's clock-tree paths stand
+# in for both kinds, with their midpoint as the mean.
+proc slice_sinks {corner clock kind} {
+  set report [slice_clock_report]
+  if {$report eq ""} {
+    utl::warn FLW 942 "No clock report beside the slice's views, its Liberty view gives the insertion delay"
+    lassign [liberty_insertion [slice_liberty $corner] $clock] low high
     return [list $low [expr {($low + $high) / 2}] $high]
   }
 
-  set low  ""
-  set mean ""
-  set high ""
   set in [open $report]
-  foreach line [split [read $in] \n] {
-    if {![regexp {^(\S+)\s+(\S+)\s+(flops|macros)\s+\d+ sinks\s+insertion\s+(\S+) mean\s+(\S+) max ns\s+skew\s+(\S+) ns} \
-          $line -> at name kind average late skew]} {
-      continue
-    }
-    if {$at ne $corner || $name ne $clock} {
-      continue
-    }
-    if {$kind eq "flops"} {
-      set mean $average
-    }
-    set early [expr {$late - $skew}]
-    set low  [expr {$low eq "" ? $early : min($low, $early)}]
-    set high [expr {$high eq "" ? $late : max($high, $late)}]
-  }
+  set lines [split [read $in] \n]
   close $in
-  if {$mean eq ""} {
-    utl::error FLW 943 "No $corner $clock flip-flop insertion in $report"
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(flops|macros)\s+\d+ sinks\s+insertion\s+(\S+) mean\s+(\S+) max ns\s+skew\s+(\S+) ns$} \
+          $line -> at name sinks mean high spread]} {
+      utl::error FLW 972 "Unread line in $report: $line"
+    }
+    if {$at eq $corner && $name eq $clock && $sinks eq $kind} {
+      return [list [expr {$high - $spread}] $mean $high]
+    }
   }
-  return [list $low $mean $high]
+  utl::error FLW 943 "No $corner $clock $kind insertion in $report"
+}
+
+# Flip-flops' {min mean max}, which the top balances against
+proc slice_insertion {corner clock} {
+  return [slice_sinks $corner $clock flops]
 }

@@ -7,11 +7,8 @@ set stage $::env(TOP_STAGE)
 load_design $stage.odb $stage.sdc
 
 # Parasitics as far as the stage has wires
-switch -glob $stage {
-  3_* - 4_* { estimate_parasitics -placement }
-  5_* { estimate_parasitics -global_routing }
-  6_* { read_spef $::env(RESULTS_DIR)/6_final.spef }
-}
+source flow/trb_top/parasitics.tcl
+puts "Parasitics: [top_stage_parasitics $stage]"
 if {![string match 3_* $stage]} {
   set_propagated_clock [all_clocks]
 }

@@ -21,7 +21,7 @@ top_ORFS    = $(ORFS) DESIGN_CONFIG=flow/trb_top/config.mk WORK_HOME=$(top_WORK)
               TOP_SLICE_VIEWS=$(abspath $(top_SLICE_VIEWS))
 
 .PHONY: top-synth top-outline top-floorplan top-place top-timing top-ir top-early top-picture top-clean
-.PHONY: top-cts top-clocks top-grt top-route top-finish top-views top-signoff
+.PHONY: top-cts top-clocks top-grt top-route top-finish top-views top-signoff top-clocks-routed
 
 # ==============================================================================
 # Synthesis and outline
@@ -85,7 +85,7 @@ top-picture: top-place
 top-cts: top-place
 	$(top_ORFS) cts
 
-# Skew and insertion delay per clock, and timing with the tree
+# Trunk delay, insertion and spread per clock, and timing with the tree
 top-clocks: top-cts
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/clocks.tcl RUN_LOG_NAME_STEM=4_2_clocks TOP_STAGE=4_cts
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=4_3_timing TOP_STAGE=4_cts
@@ -93,6 +93,7 @@ top-clocks: top-cts
 # Congestion is judged here before the detailed router starts
 top-grt: top-cts
 	$(top_ORFS) grt
+	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/clocks.tcl RUN_LOG_NAME_STEM=5_1_clocks TOP_STAGE=5_1_grt
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=5_1_timing TOP_STAGE=5_1_grt
 
 top-route: top-grt
@@ -109,6 +110,21 @@ top_GDS_EMPTY = $(if $(wildcard $(top_SLICE_GDS)),,GDS_ALLOW_EMPTY='RM_IHPSG13_\
 top-finish: top-route
 	$(top_ORFS) finish $(top_GDS_EMPTY)
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=6_2_timing TOP_STAGE=6_final
+
+# The clock report and timing of a routed variant (base unless given), each
+# read with the variant's own extraction at sign-off's capacitance
+TOP_CLOCKS_VARIANT ?= base
+top_CLOCKS_SPEF     = $(abspath $(top_WORK))/clocks/$(TOP_CLOCKS_VARIANT)/6_final
+
+top-clocks-routed: top-finish
+	mkdir -p $(dir $(top_CLOCKS_SPEF))
+	$(top_ORFS) FLOW_VARIANT=$(TOP_CLOCKS_VARIANT) run RUN_SCRIPT=flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_4_extract \
+	  EXTRACT_DB=6_final.odb EXTRACT_SDC=6_final.sdc EXTRACT_SPEF=$(top_CLOCKS_SPEF) \
+	  ECO_RCX_RULES=$(KIT_RCX_RULES) 'ECO_CAP_FACTORS=$(ECO_CAP_FACTORS)'
+	$(top_ORFS) FLOW_VARIANT=$(TOP_CLOCKS_VARIANT) run RUN_SCRIPT=flow/trb_top/clocks.tcl RUN_LOG_NAME_STEM=6_5_clocks \
+	  TOP_STAGE=6_final TOP_SPEF=$(top_CLOCKS_SPEF)
+	$(top_ORFS) FLOW_VARIANT=$(TOP_CLOCKS_VARIANT) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=6_6_timing \
+	  TOP_STAGE=6_final TOP_SPEF=$(top_CLOCKS_SPEF)
 
 # ==============================================================================
 # Repair on the routed database
