@@ -73,6 +73,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# The level's clock trims on the extraction, ahead of the repair
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # ==============================================================================
 # Clock pins on trunk nets
 # ==============================================================================

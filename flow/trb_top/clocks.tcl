@@ -13,6 +13,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 source flow/trb_top/slice_clocks.tcl
+source flow/trb_top/clock_trim.tcl
 
 # ==============================================================================
 # Targets
@@ -24,22 +25,6 @@ set trunk_limit     2.00
 set family_limit    0.10
 set macro_limit     0.10
 set slew_limit      0.150
-
-# Designed offsets of the top's SRAM clock pins from the mean arrival of
-# their clock at the top's flip-flops (ns). The SRAMs are clocked from a
-# branch that leaves the column's root above the register tree, for their
-# read paths. These are the offsets with which release 1.1 signed off the
-# top's SRAM paths (run r26, extraction at sign-off's capacitance), so they
-# hold for the routed database; the estimates before routing read the
-# register tree slower and the offsets up to 0.3 ns wider.
-array set designed_offset {
-  {u_algo_buffer B_CLK slow}   -0.52
-  {u_algo_buffer B_CLK fast}   -0.17
-  {u_algo_buffer A_CLK slow}   -0.57
-  {u_algo_buffer A_CLK fast}   -0.21
-  {u_derandomizer A_CLK slow}  -0.52
-  {u_derandomizer A_CLK fast}  -0.17
-}
 
 # ==============================================================================
 # Arrivals
@@ -121,18 +106,6 @@ proc top_flops {clock} {
     lappend pins $pin
   }
   return $pins
-}
-
-# Designed offset of an SRAM clock pin, from its block and pin name
-proc sram_designed {name corner} {
-  regexp {/([A-Z_]+)$} $name -> pin
-  set pin [string map {_BIST_ _} $pin]
-  foreach block {u_algo_buffer u_derandomizer} {
-    if {[string match *.$block.* $name]} {
-      return $::designed_offset([list $block $pin $corner])
-    }
-  }
-  utl::error FLW 973 "No designed offset for $name"
 }
 
 set report [open $::env(REPORTS_DIR)/[lindex [split $::env(TOP_STAGE) _] 0]_clocks.rpt w]

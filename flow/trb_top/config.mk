@@ -93,10 +93,10 @@ export TIE_TILE                = 40
 # Clock tree
 # ==============================================================================
 
-# The trunks to the slices and to the column's own trees are laid out by
-# clock_trunk.tcl, sourced from cts_macros.tcl, which also sets CTS_ARGS so
-# that the tree builder works on the column's nets alone and leaves the
-# trunks as they are. The settings below go into those arguments. Liberty's
+# cts_macros.tcl puts each clock's column sinks behind a root of their own
+# and sets CTS_ARGS so that the tree builder works on the column's nets
+# alone; cts.tcl then lays the trunks to the slices and to those roots
+# (clock_trunk.tcl). The settings below go into those arguments. Liberty's
 # fanout limit of 8 binds the leaves.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 200
@@ -115,7 +115,7 @@ export TOP_SDC                = $(SDC_FILE)
 # TopMetal2 carries only the grid
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # The clock trunks run along the south channel with the broadcast, and the
 # global router needs more than its default 30 rounds to clear the last

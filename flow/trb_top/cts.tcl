@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+source flow/trb_top/slice_clocks.tcl
+source flow/trb_top/clock_trim.tcl
 
 # ==============================================================================
 # Clock buffers over the fanout limit
@@ -93,12 +95,6 @@ detailed_placement
 # A register on a net that also feeds further tree buffers or clock gates is
 # clocked a level early. Such registers move to leaf buffers of their own,
 # one for each group of up to eight within reach of each other.
-proc top_is_register {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isSequential] && ![$master isBlock]
-                && ![string match sg13g2_slgcp_* [$master getName]]}]
-}
-
 set cluster_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 set index 0
 foreach net [$block getNets] {
@@ -202,63 +198,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 944 "$moved leaf buffers moved to their registers"
 detailed_placement
-
-# ==============================================================================
-# Arrivals
-# ==============================================================================
-
-source flow/trb_top/slice_clocks.tcl
-
-# Midpoint of the early and late rising arrival of a clock at a pin, in ns,
-# or nothing where the clock does not reach the pin at that corner
-proc top_pin_arrival {pin clock corner} {
-  set arrivals {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> at name]
-          && $at eq $corner && $name eq $clock} {
-        lappend arrivals [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $arrivals]} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 * 1e9}]
-}
-
-# Mean arrival at the top's own registers
-proc top_mean_latency {clock corner} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
-    }
-    set at [top_pin_arrival $pin $clock $corner]
-    if {$at ne ""} {
-      set total [expr {$total + $at}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
-# Mean arrival at the slices' registers: the pin's arrival and the mean
-# insertion inside the slice
-proc top_slice_latency {clock corner} {
-  set inside [lindex [slice_insertion $corner $clock] 1]
-  set total 0.0
-  set pins [get_pins u_slice*/$clock]
-  foreach pin $pins {
-    set total [expr {$total + [top_pin_arrival $pin $clock $corner] + $inside}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
 
 # ==============================================================================
 # Late leaves
@@ -444,38 +383,77 @@ dict for {key pins} $groups {
 detailed_placement
 
 # ==============================================================================
-# Delay lines to the column trees
+# Leaf balance
 # ==============================================================================
 
-source flow/trb_top/slice_clocks.tcl
-
-# Delay cells go in right behind the driver of a net, ahead of all its
-# loads. The coarse cells go in while the registers stay short of the target,
-# and the finest one while they are more than half its delay short.
-proc top_mean_update {clock} {
+# Arrivals after an edit
+proc top_update {} {
   detailed_placement
   estimate_parasitics -placement
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  return [top_mean_latency $clock slow]
 }
 
-proc top_delay_line {net clock target} {
-  set block [ord::get_db_block]
-  if {[$net getFirstOutput] ne "NULL"} {
-    set box [[[$net getFirstOutput] getInst] getBBox]
-  } else {
-    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+# The gated trees reach their registers up to a gate's delay after the
+# ungated ones: 0.30 ns between the ungated registers' mean and the latest
+# gated tree's in run r26 (routed, slow). Each domain of a column (a clock
+# gate, the tree builder's register tree, a leaf added above the gates)
+# gets a pad ahead of its root, and each pad takes the cell that brings its
+# registers' mean nearest the latest domain's. Where a clock has pads, its
+# SRAM branch gets one of their mean delay, which keeps the macros' designed
+# offset. The first repair round trims the pads and the delay lines on the
+# extraction (clock_eco.tcl).
+foreach clock {clk_core clk_bx clk_axi} {
+  set pads [trim_pad_domains $clock]
+  if {$pads < 2} {
+    utl::info FLW 981 "$clock: $pads domain pads"
+    continue
   }
+  top_update
+  set delays [trim_delays [lindex [trim_cells clkpad_${clock}_*] 0] $clock top_update]
+  lassign [trim_balance $clock $delays top_update] first
+  lassign [trim_balance $clock $delays top_update] -> last
+  set mean 0.0
+  foreach pad [trim_cells clkpad_${clock}_*] {
+    set mean [expr {$mean + [dict get $delays [[$pad getMaster] getName]] / $pads}]
+  }
+  trim_pad_branch $clock [trim_nearest $delays $mean]
+  utl::info FLW 981 [format "%s: %d domain pads, the domains' means %.3f ns apart at slow (%.3f without)" \
+    $clock $pads $last $first]
+}
+
+# ==============================================================================
+# Trunks and delay lines
+# ==============================================================================
+
+source flow/trb_top/clock_trunk.tcl
+
+# An offset (clock_trim.tcl) read after an edit
+proc top_measure {args} {
+  top_update
+  return [{*}$args]
+}
+
+# Delay per micron of a clock's path from its port to the column root at
+# the slow corner
+proc top_trunk_rate {clock layout} {
+  set from [top_pin_arrival [get_pins clktrunk_${clock}_feed_0/A] $clock slow]
+  set to   [top_pin_arrival [get_pins clkroot_${clock}_column/A] $clock slow]
+  return [expr {($to - $from) / [dict get $layout column_length]}]
+}
+
+# Delay cells go in right behind the driver of a net, ahead of all its
+# loads, the coarse ones first, while the column stays early by the
+# offset command. The split then closes the rest.
+proc top_delay_line {net clock offset_command} {
+  set block [ord::get_db_block]
+  set box [[[$net getFirstOutput] getInst] getBBox]
   set added 0
-  set gap   [expr {$target - [top_mean_update $clock]}]
+  set offset [{*}$offset_command]
   foreach name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
     set master [[ord::get_db] findMaster $name]
-    while {$gap > 0} {
-      set loads [$net getITerms]
-      if {[$net getFirstOutput] ne "NULL"} {
-        set loads [lsearch -all -inline -not $loads [$net getFirstOutput]]
-      }
+    while {$offset < 0} {
+      set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
       set line [odb::dbNet_create $block clknet_${clock}_delay_$added]
       $line setSigType CLOCK
       foreach iterm $loads {
@@ -488,9 +466,8 @@ proc top_delay_line {net clock target} {
       [$cell findITerm A] connect $net
       [$cell findITerm X] connect $line
 
-      set left  [expr {$target - [top_mean_update $clock]}]
-      set limit [expr {$name eq "sg13g2_buf_2" ? -($gap - $left) / 2 : 0.0}]
-      if {$left < $limit} {
+      set after [{*}$offset_command]
+      if {$after > 0} {
         odb::dbInst_destroy $cell
         foreach iterm $loads {
           $iterm disconnect
@@ -499,27 +476,72 @@ proc top_delay_line {net clock target} {
         odb::dbNet_destroy $line
         break
       }
-      set gap $left
+      set offset $after
       set net $line
       incr added
     }
   }
-  utl::info FLW 934 [format "%s delayed by %d cells, %.3f ns from the target %.3f ns at the slow corner" \
-    $clock $added [expr {[top_mean_update $clock] - $target}] $target]
+  return $added
 }
 
-# The column registers meet the slices' registers at the slow corner, where
-# the targets are set. clk_axi is timed with clk_core as one family and
-# follows the core registers.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
-foreach clock {clk_core clk_bx} {
-  top_delay_line [$block findNet ${clock}_column] $clock [top_slice_latency $clock slow]
+# Lays a trunk again until the offset command reads within the tolerance
+# (ns), from a length extra (um) that the lay command takes and an offset
+# read at it. The offset's change per micron starts from the way back's
+# delay per micron and follows what each new layout gives.
+proc top_trim {lay_command offset_command extra offset slope tolerance} {
+  set layout ""
+  for {set pass 0} {$pass < 4 && abs($offset) > $tolerance} {incr pass} {
+    set next   [expr {$extra - $offset / $slope}]
+    set layout [{*}$lay_command $next]
+    set after  [{*}$offset_command]
+    if {$after != $offset && ($after - $offset) / ($next - $extra) > 0} {
+      set slope [expr {($after - $offset) / ($next - $extra)}]
+    }
+    set extra  $next
+    set offset $after
+  }
+  return [list $layout $extra $offset]
 }
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
-top_delay_line [$block findNet clk_axi_column] clk_axi [top_mean_latency clk_core slow]
+
+# The column's path from the split is as long as a slice's and has as many
+# repeaters, so the two share every wire's error and scale alike over the
+# corners. Where the column still arrives late, the split moves west, which
+# shortens the column's path and lengthens the slices'. Delay cells then
+# bring an early column to within a cell's delay, and the split moves east
+# by the rest. clk_axi takes clk_core's column path and follows clk_core's
+# registers, as the two are timed as one family.
+set tolerance 0.01
+foreach clock {clk_core clk_bx} {
+  set lay [list apply {{clock extra} {trunk_lay $clock [trunk_lead $clock $extra]}} $clock]
+  set measure [list top_measure top_column_offset $clock]
+  set layout [{*}$lay 0.0]
+  set extra 0.0
+  set offset [{*}$measure]
+  if {$offset > $tolerance} {
+    lassign [top_trim $lay $measure $extra $offset [top_trunk_rate $clock $layout] $tolerance] layout extra offset
+  }
+  set cells [top_delay_line [$block findNet ${clock}_column] $clock $measure]
+  set offset [{*}$measure]
+  set trimmed [top_trim $lay $measure $extra $offset [top_trunk_rate $clock $layout] $tolerance]
+  if {[lindex $trimmed 0] ne ""} {
+    lassign $trimmed layout extra offset
+  }
+  dict set layouts $clock $layout
+  utl::info FLW 934 [format "%s: %d delay cells, column path %+.0f um against a slice's, column range %+.3f ns from the slices' at slow" \
+    $clock $cells [expr {[dict get $layout back_length] - [dict get $layout slice_length]}] $offset]
+}
+
+set lay [list apply {{like extra} {trunk_lay clk_axi $extra $like}} [dict get $layouts clk_core]]
+set layout [{*}$lay 0.0]
+set measure [list top_measure top_family_offset]
+set cells  [top_delay_line [$block findNet clk_axi_column] clk_axi $measure]
+set offset [{*}$measure]
+set trimmed [top_trim $lay $measure 0.0 $offset [top_trunk_rate clk_axi $layout] $tolerance]
+if {[lindex $trimmed 0] ne ""} {
+  lassign $trimmed layout extra offset
+}
+utl::info FLW 934 [format "clk_axi: %d delay cells, column path %+.0f um against clk_core's, mean %+.3f ns from clk_core's at slow" \
+  $cells [expr {[dict get $layout column_length] - [dict get $layouts clk_core column_length]}] $offset]
 detailed_placement
 
 # ==============================================================================

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# cts_macros.tcl    Registers into the column, SRAM pins off, trunks
+# cts_macros.tcl    Registers into the column, SRAM pins off, column roots
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
@@ -78,7 +78,35 @@ foreach inst [$block getInsts] {
 utl::info FLW 930 "Took [llength $::top_sram_clocks] SRAM clock pins off the clock nets"
 
 # ==============================================================================
-# Trunks
+# Column roots
 # ==============================================================================
 
+# The trunks follow the tree (cts.tcl), and every estimate from here on
+# takes their wire
+source flow/trb_top/clock_rc.tcl
 source flow/trb_top/clock_trunk.tcl
+trunk_columns
+
+# The tree builder works on the column nets only, and on the nets behind the
+# clock gates there, which get no tree unless they are named. It splits its
+# list of nets at spaces and looks each name up as written in the database,
+# escapes included. Its trees take no non-default rule: with every clock
+# net above the leaves held to Metal5 and TopMetal1, the global router
+# spent 40 minutes on the rule of their root nets without clearing the
+# overflow (GRT-0273), and cleared it in 8 rounds without.
+set tree_nets {}
+foreach net $::top_column_nets {
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+      lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
+  -buf_list                 $::env(CTS_BUF_LIST) \
+  -clk_nets                 [join $tree_nets]]
+detailed_placement

@@ -9,6 +9,7 @@
 proc top_stage_parasitics {stage {nominal_allowed 1}} {
   switch -glob $stage {
     3_* - 4_* {
+      source flow/trb_top/clock_rc.tcl
       estimate_parasitics -placement
       return "placement estimate"
     }

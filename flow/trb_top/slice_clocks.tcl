@@ -37,11 +37,35 @@ proc slice_clock_report {} {
   return [expr {[file exists $report] ? $report : ""}]
 }
 
+# Factor from the late arrivals of the slice's clock report to midpoints of
+# the early and late arrival, as the top reads its own pins, from the
+# derates in the views' own constraints
+proc slice_midpoint_factor {} {
+  set sdc [file join [file dirname [slice_liberty slow]] trb_slice.sdc]
+  if {![file exists $sdc]} {
+    utl::error FLW 978 "No $sdc beside the slice's views"
+  }
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  foreach side {early late} {
+    set pattern [string map [list SIDE $side] {^set_timing_derate\s+-SIDE\s+(?:-\S+_delay\s+)?([0-9.]+)\s*$}]
+    set found [regexp -all -inline -line $pattern $text]
+    set values [lsort -unique -real [lmap {line value} $found {set value}]]
+    if {[llength $values] != 1} {
+      utl::error FLW 979 "Expected one $side derate in $sdc, found [llength $values]"
+    }
+    set derate($side) [lindex $values 0]
+  }
+  return [expr {($derate(early) + $derate(late)) / (2 * $derate(late))}]
+}
+
 # Insertion from the slice's clock pin to one kind of its sinks (flops or
 # macros) at one corner, as {min mean max} in ns. The views' clock report
-# gives the mean, the latest arrival and their spread. The placed slice's
-# abstract has no such report, and its Liberty view's clock-tree paths stand
-# in for both kinds, with their midpoint as the mean.
+# gives the mean, the latest arrival and their spread, all of them late
+# arrivals, which are turned to midpoints here. The placed slice's abstract
+# has no such report, and its Liberty view's clock-tree paths stand in for
+# both kinds, with their midpoint as the mean.
 proc slice_sinks {corner clock kind} {
   set report [slice_clock_report]
   if {$report eq ""} {
@@ -62,7 +86,8 @@ proc slice_sinks {corner clock kind} {
       utl::error FLW 972 "Unread line in $report: $line"
     }
     if {$at eq $corner && $name eq $clock && $sinks eq $kind} {
-      return [list [expr {$high - $spread}] $mean $high]
+      set factor [slice_midpoint_factor]
+      return [lmap value [list [expr {$high - $spread}] $mean $high] {expr {$value * $factor}}]
     }
   }
   utl::error FLW 943 "No $corner $clock $kind insertion in $report"

@@ -131,12 +131,13 @@ top-clocks-routed: top-finish
 # ==============================================================================
 
 # As for the slice (Makefile, eco_round), with hold repaired too. The first
-# round left hold misses on scan-shift paths that the global-route estimate
-# had read as met (run r14), so a second round repairs hold alone on the
-# extraction. A third does so again against the slice's final views, whose
+# round trims the column's clock on the extraction before it repairs
+# (clock_eco.tcl). It left hold misses on scan-shift paths that the
+# global-route estimate had read as met (run r14), so a second round repairs
+# hold alone on the extraction. A third does so again against the slice's final views, whose
 # hold checks at the slice inputs the second did not yet see (run r17).
 TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14
-$(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=repair))
+$(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=repair ECO_CLOCK_TCL=flow/trb_top/clock_eco.tcl))
 $(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
 $(eval $(call eco_round,top,trb_top,eco2,$(top_eco2_DIR)/6_eco_after.slow.spef,eco3,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
 # A fourth round repairs hold with a margin of 60 ps, and inputs' hold with
