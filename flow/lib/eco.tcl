@@ -73,7 +73,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# The level's clock trims on the extraction, ahead of the repair
+# The level's clock trims on the extraction, ahead of the repair. The
+# script lists the cells that it changes in eco_changed_cells, which are
+# legalized with the repair's.
+set ::eco_changed_cells {}
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
 }
@@ -357,7 +360,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_cell_state $inst]
 }
-foreach name $new_buffers {
+foreach name [concat $new_buffers $::eco_changed_cells] {
   dict unset before $name
 }
 set net_pins [dict create]

@@ -34,3 +34,5 @@ foreach clock {clk_core clk_bx} {
   set offset [trim_line clkpad_${clock}_sram [dict get $tables $clock] [list top_sram_offset $clock] eco_clock_update]
   puts [format "eco: %s SRAM pins %+.3f ns from their designed offsets at slow" $clock $offset]
 }
+set ::eco_changed_cells [lsort -unique $::trim_swapped]
+puts "eco: [llength $::eco_changed_cells] clock cells trimmed"

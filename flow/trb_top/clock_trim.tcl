@@ -88,7 +88,8 @@ proc top_family_offset {} {
 # branch that leaves the column's root above the register tree, for their
 # read paths. These are the offsets with which release 1.1 signed off the
 # top's SRAM paths (run r26, extraction at sign-off's capacitance), so they
-# hold for the routed database; the estimates before routing read the
+# hold for the routed database, at which the first repair round aims the
+# SRAM branches (clock_eco.tcl). The estimates before routing read the
 # register tree slower and the offsets up to 0.3 ns wider.
 array set ::designed_offset {
   {u_algo_buffer B_CLK slow}   -0.52
@@ -130,6 +131,13 @@ proc top_sram_offset {clock} {
 # ==============================================================================
 # Domain pads
 # ==============================================================================
+
+# A cell takes another master, and the swap is remembered
+set ::trim_swapped {}
+proc trim_swap {inst name} {
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  lappend ::trim_swapped [$inst getName]
+}
 
 # Cells that a pad or a delay-line cell may take, the fastest first
 set ::trim_masters {
@@ -278,6 +286,12 @@ proc trim_cells {pattern} {
   return $cells
 }
 
+# The clock of a trim cell, from its name
+proc trim_cell_clock {inst} {
+  regexp {^clk(?:pad|dly)_(clk_[a-z]+)_} [$inst getName] -> clock
+  return $clock
+}
+
 # Delay of a cell from its input to its output at the slow corner
 proc trim_cell_delay {inst clock} {
   set name [$inst getName]
@@ -300,6 +314,13 @@ proc trim_delays {inst clock update} {
   return $delays
 }
 
+# Delays that a cell would have with each master in its place: its own,
+# measured there, scaled by the masters' delays measured on another cell
+proc trim_alternatives {inst clock delays} {
+  set scale [expr {[trim_cell_delay $inst $clock] / [dict get $delays [[$inst getMaster] getName]]}]
+  return [dict map {name delay} $delays {expr {$delay * $scale}}]
+}
+
 # The master whose delay lies nearest a wanted delay
 proc trim_nearest {delays wanted} {
   set best ""
@@ -312,13 +333,12 @@ proc trim_nearest {delays wanted} {
 }
 
 # Each domain pad takes the master that brings the mean of its registers
-# nearest the latest domain's mean with the fastest pad. Returns the spread
-# of the domains' means before and after.
+# nearest the latest domain's mean with its fastest master. Returns the
+# spread of the domains' means before and after.
 proc trim_balance {clock delays update} {
   set block [ord::get_db_block]
-  set fastest [tcl::mathfunc::min {*}[dict values $delays]]
   set pads [lsearch -all -inline -not [trim_cells clkpad_${clock}_*] [$block findInst clkpad_${clock}_sram]]
-  set means [dict create]
+  set domains [dict create]
   set target ""
   foreach pad $pads {
     set arrivals [lmap pin [trim_domain_pins $pad] {top_pin_arrival $pin $clock slow}]
@@ -326,31 +346,51 @@ proc trim_balance {clock delays update} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set own  [dict get $delays [[$pad getMaster] getName]]
-    dict set means [$pad getName] [list $mean $own]
-    set earliest [expr {$mean - $own + $fastest}]
+    set choices [trim_alternatives $pad $clock $delays]
+    set own [dict get $choices [[$pad getMaster] getName]]
+    dict set domains [$pad getName] [list $mean $own $choices]
+    set earliest [expr {$mean - $own + [tcl::mathfunc::min {*}[dict values $choices]]}]
     set target [expr {$target eq "" ? $earliest : max($target, $earliest)}]
   }
-  if {[dict size $means] < 2} {
+  if {[dict size $domains] < 2} {
     return {0.0 0.0}
   }
-  set before [lmap {name entry} $means {lindex $entry 0}]
-  dict for {name entry} $means {
-    lassign $entry mean own
-    set master [trim_nearest $delays [expr {$own + $target - $mean}]]
+  set before [lmap {name entry} $domains {lindex $entry 0}]
+  dict for {name entry} $domains {
+    lassign $entry mean own choices
+    set master [trim_nearest $choices [expr {$own + $target - $mean}]]
     set pad [$block findInst $name]
     if {$master ne [[$pad getMaster] getName]} {
-      $pad swapMaster [[ord::get_db] findMaster $master]
+      trim_swap $pad $master
     }
   }
   {*}$update
   set after {}
-  dict for {name entry} $means {
+  dict for {name entry} $domains {
     set arrivals [lmap pin [trim_domain_pins [$block findInst $name]] {top_pin_arrival $pin $clock slow}]
     lappend after [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
   return [list [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before]}] \
     [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]]
+}
+
+# Mean delay (ns) that a clock's domain pads add at its top registers, the
+# registers below no pad counting as none
+proc trim_pad_mean {clock} {
+  set block [ord::get_db_block]
+  set total 0.0
+  foreach pad [trim_cells clkpad_${clock}_*] {
+    if {[$pad getName] ne "clkpad_${clock}_sram"} {
+      set total [expr {$total + [trim_cell_delay $pad $clock] * [llength [trim_domain_pins $pad]]}]
+    }
+  }
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[top_is_register [sta::sta_to_db_inst [$pin instance]]]} {
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
 }
 
 # ==============================================================================
@@ -367,8 +407,9 @@ proc trim_line {pattern delays offset_command update} {
     set best ""
     set best_left [expr {abs($offset)}]
     foreach cell [trim_cells $pattern] {
-      set own [dict get $delays [[$cell getMaster] getName]]
-      dict for {name delay} $delays {
+      set choices [trim_alternatives $cell [trim_cell_clock $cell] $delays]
+      set own [dict get $choices [[$cell getMaster] getName]]
+      dict for {name delay} $choices {
         set left [expr {abs($offset + $delay - $own)}]
         if {$left < $best_left - 0.005} {
           set best [list $cell $name]
@@ -380,7 +421,7 @@ proc trim_line {pattern delays offset_command update} {
       break
     }
     lassign $best cell name
-    $cell swapMaster [[ord::get_db] findMaster $name]
+    trim_swap $cell $name
     {*}$update
     set offset [{*}$offset_command]
   }

@@ -94,13 +94,13 @@ proc trunk_wire {name net points {count 0}} {
       set t [expr {$span ? ($k * $step - $walked) / $span : 0.0}]
       set x [expr {round($x0 + $t * ($x1 - $x0))}]
       set y [expr {round($y0 + $t * ($y1 - $y0))}]
-      set buffer [odb::dbInst_create $block $master ${name}_$k]
-      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-      $buffer setPlacementStatus PLACED
+      set repeater [odb::dbInst_create $block $master ${name}_$k]
+      $repeater setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $repeater setPlacementStatus PLACED
       set out [odb::dbNet_create $block clknet_${name}_$k]
       $out setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer getFirstOutput] connect $out
+      [$repeater findITerm A] connect $net
+      [$repeater getFirstOutput] connect $out
       set net $out
       incr k
     }

@@ -399,9 +399,10 @@ proc top_update {} {
 # gated tree's in run r26 (routed, slow). Each domain of a column (a clock
 # gate, the tree builder's register tree, a leaf added above the gates)
 # gets a pad ahead of its root, and each pad takes the cell that brings its
-# registers' mean nearest the latest domain's. Where a clock has pads, its
-# SRAM branch gets one of their mean delay, which keeps the macros' designed
-# offset. The first repair round trims the pads and the delay lines on the
+# registers' mean nearest the latest domain's. The SRAM branch of a clock
+# gets a pad of the delay that the pads add at its registers on average,
+# where that is more than half the fastest pad's, which keeps the macros'
+# designed offset. The first repair round trims the pads and the delay lines on the
 # extraction (clock_eco.tcl).
 foreach clock {clk_core clk_bx clk_axi} {
   set pads [trim_pad_domains $clock]
@@ -413,11 +414,10 @@ foreach clock {clk_core clk_bx clk_axi} {
   set delays [trim_delays [lindex [trim_cells clkpad_${clock}_*] 0] $clock top_update]
   lassign [trim_balance $clock $delays top_update] first
   lassign [trim_balance $clock $delays top_update] -> last
-  set mean 0.0
-  foreach pad [trim_cells clkpad_${clock}_*] {
-    set mean [expr {$mean + [dict get $delays [[$pad getMaster] getName]] / $pads}]
+  set mean [trim_pad_mean $clock]
+  if {$mean > [tcl::mathfunc::min {*}[dict values $delays]] / 2} {
+    trim_pad_branch $clock [trim_nearest $delays $mean]
   }
-  trim_pad_branch $clock [trim_nearest $delays $mean]
   utl::info FLW 981 [format "%s: %d domain pads, the domains' means %.3f ns apart at slow (%.3f without)" \
     $clock $pads $last $first]
 }
