@@ -360,7 +360,19 @@ named by their ``+test`` value, flow runs by their make target.
        clk_bx at slow, so the target needs the slices' trees reworked.
        Clock-pin slew at most 0.116 ns, hold cells 3,381 to 275 (r17), 400
        (r20) and 453 (r21).
-     - ``make top-clocks``, runs r17, r20 and r21
+       From r27 the trunks are ``sg13g2_inv_16`` chains on Metal5 and
+       TopMetal1 with a spacing rule, the column's way back is as long as a
+       slice's path, clk_axi takes clk_core's column path, the column's
+       gated and ungated trees carry pads, and the first repair round trims
+       pads and delay lines on the extraction. Routed at slow and fast: the
+       farthest slice pin 1.591 / 0.944 ns from the port (2.511 / 1.160 in
+       r26), clk_axi +0.001 / +0.032 ns from clk_core (-0.242 / -0.080), the
+       top SRAM pins within 0.044 ns of their designed offsets. Spread over
+       all registers is still 0.489 / 0.313 ns on clk_core and 0.650 / 0.337
+       ns on clk_bx, from r26's slice views, the routed west branch and the
+       column's register tree.
+     - ``make top-clocks``, ``make top-clocks-routed``, runs r17, r20, r21
+       and r27
    * - C2
      - The slice's timing model disagreed with flat timing
      - Flat timing (r15) failed ``clk_core`` setup by 1.020 ns on ``acc_*``

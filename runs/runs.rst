@@ -281,6 +281,16 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0 / 0
      - 409,621 / 353,735
      - release 1.1; every step passed, four configurations SIGNOFF PASS with the release bars; top BIST 75.31 mW
+   * - r27
+     - top
+     - four repair rounds on r26's placement and slice views
+     - +0.172
+     - 0.000
+     - +0.034
+     - 0
+     - -
+     - -
+     - inverter trunks with a spacing rule, column balanced by length and trimmed on the extraction; trunk 1.591 ns, clk_axi within 0.032 ns of clk_core
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -292,7 +302,8 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r18_release_attempt.rst``, ``r19_clean_signoff.rst``, ``r20_closure.rst``,
 ``r21_clean_signoff.rst``, ``r22_input_hold_ir_eco.rst``,
 ``r23_release_attempt.rst``, ``r24_release.rst``, ``r25_rehearsal.rst``,
-``r26_release.rst``.
+``r26_release.rst``, ``r27_top_clock_trunks.rst``.
 In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
-parasitics. In r07 and r08 the
+parasitics, and in r27 the top's own timing on the last repair round's
+extraction. In r07 and r08 the
 slice's figure comes first.
