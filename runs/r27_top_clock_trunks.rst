@@ -13,7 +13,10 @@ read r26's slice views, on 4 threads::
     make top-clocks-routed TOP_CLOCKS_VARIANT=eco4 top_SLICE_DEP= SLICE_VIEWS=...  NUM_CORES=4
 
 The tree stage took 4 minutes, global and detailed routing with the routed
-report 18, and the four repair rounds 30. The r26 figures below are
+report 18, and the four repair rounds 30. Sign-off then judged the last
+round's database in its timing groups alone, in 4 minutes::
+
+    signoff run signoff/trb_top.toml --only timing -D build=build -D slice=<r26 build>/trb_slice/views -j 4 The r26 figures below are
 r26's own databases read by the same report (``make top-clocks`` at the
 tree stage, its ``eco4`` with that round's extraction when routed).
 
@@ -180,9 +183,20 @@ the clocks.
    * - r27 last round
      - +0.172
      - +0.034
+   * - r27 sign-off, timing groups
+     - +0.172
+     - +0.034
    * - r26 sign-off
      - +0.234
      - +0.038
+
+Sign-off's timing groups gave ``SIGNOFF PARTIAL`` with all eight passed
+(parasitics, corners, electrical, slack, constrained, clocks, exceptions,
+sdc). Its mean arrivals at slow, clk_core 3.593 ns, clk_axi 3.595 ns and
+clk_bx 2.907 ns, and at fast, 1.682, 1.714 and 1.484 ns, equal the
+report's to the picosecond; its clock skew over the top's registers is
+0.469 ns (r26: 0.430 ns), its port skew 0.304 ns (0.169 ns) and its
+clock-pin slew at typical 84 ps.
 
 The worst setup path of r27 runs inside the column's register tree, from
 ``u_derandomizer.commit_ptr[0]`` to ``occupancy[9]``, whose capture clock
@@ -218,8 +232,8 @@ What failed or was not run
 - A buffer chain (``sg13g2_buf_16`` every 1,000 um) reached 2.02 ns with
   the rule and 2.21 ns without once routed, and pads on every leaf (601 on
   clk_core) were tried at the tree stage and dropped for the domain pads.
-- Sign-off, the views, the flat timing and the hand-off were not run on
-  this build, so setup and hold above are the top's own timing on the
-  round's extraction. The slices were not rebuilt here: every figure reads
-  r26's slice views.
+- Sign-off ran its timing groups only; its other checks (layout, DRC,
+  LVS, power, IR drop, the benches), the views, the flat timing and the
+  hand-off were not run on this build. The slices were not rebuilt here:
+  every figure reads r26's slice views.
 - Setup is 0.23 ns short of the release's aim of +0.40 ns.

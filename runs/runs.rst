@@ -304,6 +304,5 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r23_release_attempt.rst``, ``r24_release.rst``, ``r25_rehearsal.rst``,
 ``r26_release.rst``, ``r27_top_clock_trunks.rst``.
 In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
-parasitics, and in r27 the top's own timing on the last repair round's
-extraction. In r07 and r08 the
+parasitics; in r27 sign-off ran its timing groups alone. In r07 and r08 the
 slice's figure comes first.

@@ -383,7 +383,7 @@ dict for {key pins} $groups {
 detailed_placement
 
 # ==============================================================================
-# Leaf balance
+# Domain balance
 # ==============================================================================
 
 # Arrivals after an edit
@@ -402,8 +402,8 @@ proc top_update {} {
 # registers' mean nearest the latest domain's. The SRAM branch of a clock
 # gets a pad of the delay that the pads add at its registers on average,
 # where that is more than half the fastest pad's, which keeps the macros'
-# designed offset. The first repair round trims the pads and the delay lines on the
-# extraction (clock_eco.tcl).
+# designed offset. The first repair round trims the pads and the delay
+# lines on the extraction (clock_eco.tcl).
 foreach clock {clk_core clk_bx clk_axi} {
   set pads [trim_pad_domains $clock]
   if {$pads < 2} {
