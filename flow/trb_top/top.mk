@@ -21,7 +21,7 @@ top_ORFS    = $(ORFS) DESIGN_CONFIG=flow/trb_top/config.mk WORK_HOME=$(top_WORK)
               TOP_SLICE_VIEWS=$(abspath $(top_SLICE_VIEWS))
 
 .PHONY: top-synth top-outline top-floorplan top-place top-timing top-ir top-early top-picture top-clean
-.PHONY: top-cts top-clocks top-grt top-route top-finish top-views top-signoff
+.PHONY: top-cts top-clocks top-grt top-route top-finish top-views top-signoff top-clocks-routed
 
 # ==============================================================================
 # Synthesis and outline
@@ -85,7 +85,7 @@ top-picture: top-place
 top-cts: top-place
 	$(top_ORFS) cts
 
-# Skew and insertion delay per clock, and timing with the tree
+# Trunk delay, insertion and spread per clock, and timing with the tree
 top-clocks: top-cts
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/clocks.tcl RUN_LOG_NAME_STEM=4_2_clocks TOP_STAGE=4_cts
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=4_3_timing TOP_STAGE=4_cts
@@ -93,6 +93,7 @@ top-clocks: top-cts
 # Congestion is judged here before the detailed router starts
 top-grt: top-cts
 	$(top_ORFS) grt
+	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/clocks.tcl RUN_LOG_NAME_STEM=5_1_clocks TOP_STAGE=5_1_grt
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=5_1_timing TOP_STAGE=5_1_grt
 
 top-route: top-grt
@@ -109,6 +110,21 @@ top_GDS_EMPTY = $(if $(wildcard $(top_SLICE_GDS)),,GDS_ALLOW_EMPTY='RM_IHPSG13_\
 top-finish: top-route
 	$(top_ORFS) finish $(top_GDS_EMPTY)
 	$(top_ORFS) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=6_2_timing TOP_STAGE=6_final
+
+# The clock report and timing of a routed variant (base unless given), each
+# read with the variant's own extraction at sign-off's capacitance
+TOP_CLOCKS_VARIANT ?= base
+top_CLOCKS_SPEF     = $(abspath $(top_WORK))/clocks/$(TOP_CLOCKS_VARIANT)/6_final
+
+top-clocks-routed: top-finish
+	mkdir -p $(dir $(top_CLOCKS_SPEF))
+	$(top_ORFS) FLOW_VARIANT=$(TOP_CLOCKS_VARIANT) run RUN_SCRIPT=flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_4_extract \
+	  EXTRACT_DB=6_final.odb EXTRACT_SDC=6_final.sdc EXTRACT_SPEF=$(top_CLOCKS_SPEF) \
+	  ECO_RCX_RULES=$(KIT_RCX_RULES) 'ECO_CAP_FACTORS=$(ECO_CAP_FACTORS)'
+	$(top_ORFS) FLOW_VARIANT=$(TOP_CLOCKS_VARIANT) run RUN_SCRIPT=flow/trb_top/clocks.tcl RUN_LOG_NAME_STEM=6_5_clocks \
+	  TOP_STAGE=6_final TOP_SPEF=$(top_CLOCKS_SPEF)
+	$(top_ORFS) FLOW_VARIANT=$(TOP_CLOCKS_VARIANT) run RUN_SCRIPT=flow/trb_top/timing.tcl RUN_LOG_NAME_STEM=6_6_timing \
+	  TOP_STAGE=6_final TOP_SPEF=$(top_CLOCKS_SPEF)
 
 # ==============================================================================
 # Repair on the routed database
@@ -130,10 +146,13 @@ top-finish: top-route
 # repairs slew, capacitance and fan-out after setup and hold. Run r35 ended
 # with 13 SRAM address and data pins at up to 0.663 ns and one register
 # output at 301.5 fF.
+#
+# The first round trims the column's clock on the extraction before it
+# repairs (clock_eco.tcl).
 TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14 HOLD_SLACK_MARGIN=0.06 ECO_INPUT_HOLD_SHIFT=0.1 \
   ECO_DONT_USE=sg13g2_buf_1,sg13g2_buf_2 ECO_MACRO_PIN_SLEW=0.476 'ECO_MACRO_PIN_MASTERS=RM_IHPSG13_*' \
   ECO_MACRO_PIN_BUFFER=sg13g2_buf_4 ECO_SETUP_REPAIR_DESIGN=1
-$(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold))
+$(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold ECO_CLOCK_TCL=flow/trb_top/clock_eco.tcl))
 $(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=setup))
 top_FINAL_VARIANT = eco2
 top_FINAL_DIR     = $(top_$(top_FINAL_VARIANT)_DIR)
