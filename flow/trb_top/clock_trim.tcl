@@ -263,16 +263,23 @@ proc trim_pad_branch {clock master} {
   }
   set input [$branch findITerm A]
   set net   [$input getNet]
-  set pad   [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkpad_${clock}_sram]
   set box   [$branch getBBox]
-  $pad setLocation [$box xMin] [$box yMin]
-  $pad setPlacementStatus PLACED
-  set padded [odb::dbNet_create $block clknet_pad_${clock}_sram]
-  $padded setSigType CLOCK
-  $input disconnect
-  [$pad findITerm A] connect $net
-  [$pad findITerm X] connect $padded
-  $input connect $padded
+  # Two cells in series: the pad and a fine one of the fastest master,
+  # whose sums step by 0.05 ns or less where one cell steps by up to 0.3 ns
+  # (dlygate4sd2 to sd3). The routed trim swaps both (clock_eco.tcl).
+  foreach {name cell_master} [list sram $master sramfine [lindex $::trim_masters 0]] {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell_master] clkpad_${clock}_$name]
+    $pad setLocation [$box xMin] [$box yMin]
+    $pad setPlacementStatus PLACED
+    set padded [odb::dbNet_create $block clknet_pad_${clock}_$name]
+    $padded setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $padded
+    $input connect $padded
+    set input [$pad findITerm A]
+    set net   [$input getNet]
+  }
 }
 
 # The pads or delay-line cells of a clock, by name pattern
@@ -354,6 +361,28 @@ proc trim_balance {clock delays update} {
   }
   if {[dict size $domains] < 2} {
     return {0.0 0.0}
+  }
+  # The top's registers of the clock below no pad keep their arrival, and
+  # the padded domains aim no earlier than their mean. Run r38 left
+  # clk_bx's eleven one-register domains 0.25 ns after its unpadded
+  # register tree, aligned with each other alone.
+  set padded [dict create]
+  foreach pad [trim_cells clkpad_${clock}_*] {
+    foreach pin [trim_domain_pins $pad] {
+      dict set padded [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[top_is_register [sta::sta_to_db_inst [$pin instance]]] && ![dict exists $padded [get_full_name $pin]]} {
+      set at [top_pin_arrival $pin $clock slow]
+      if {$at ne ""} {
+        lappend free $at
+      }
+    }
+  }
+  if {[llength $free]} {
+    set target [expr {max($target, [tcl::mathop::+ {*}$free] / [llength $free])}]
   }
   set before [lmap {name entry} $domains {lindex $entry 0}]
   dict for {name entry} $domains {

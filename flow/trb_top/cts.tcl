@@ -415,8 +415,9 @@ foreach clock {clk_core clk_bx clk_axi} {
   lassign [trim_balance $clock $delays top_update] first
   lassign [trim_balance $clock $delays top_update] -> last
   set mean [trim_pad_mean $clock]
+  set fine [dict get $delays [lindex $::trim_masters 0]]
   if {$mean > [tcl::mathfunc::min {*}[dict values $delays]] / 2} {
-    trim_pad_branch $clock [trim_nearest $delays $mean]
+    trim_pad_branch $clock [trim_nearest $delays [expr {$mean - $fine}]]
   }
   utl::info FLW 981 [format "%s: %d domain pads, the domains' means %.3f ns apart at slow (%.3f without)" \
     $clock $pads $last $first]
@@ -510,15 +511,36 @@ proc top_trim {lay_command offset_command extra offset slope tolerance} {
 # bring an early column to within a cell's delay, and the split moves east
 # by the rest. clk_axi takes clk_core's column path and follows clk_core's
 # registers, as the two are timed as one family.
+#
+# The estimates read the column's own trees faster than the extraction
+# does: run r38's routed column reached its registers' range 0.38 ns
+# (clk_core) and 0.10 ns (clk_bx) after the slices' once routed, where the
+# tree stage had put the two within 0.01 ns, with no delay cell left for the
+# first repair round to trim. The column is therefore laid early by
+# TOP_COLUMN_LEAD (ns, by clock), and the split first leaves it earlier by
+# TOP_COLUMN_LINE more, which the delay line then fills, so that the routed
+# trims (clock_eco.tcl) can move it either way.
 set tolerance 0.01
+proc top_env_clock {name clock} {
+  if {[info exists ::env($name)] && [dict exists $::env($name) $clock]} {
+    return [dict get $::env($name) $clock]
+  }
+  return 0.0
+}
+proc top_led {lead args} {
+  return [expr {[{*}$args] + $lead}]
+}
 foreach clock {clk_core clk_bx} {
+  set lead [top_env_clock TOP_COLUMN_LEAD $clock]
+  set line [top_env_clock TOP_COLUMN_LINE $clock]
   set lay [list apply {{clock extra} {trunk_lay $clock [trunk_lead $clock $extra]}} $clock]
-  set measure [list top_measure top_column_offset $clock]
+  set measure [list top_led $lead top_measure top_column_offset $clock]
+  set reserve [list top_led [expr {$lead + $line}] top_measure top_column_offset $clock]
   set layout [{*}$lay 0.0]
   set extra 0.0
-  set offset [{*}$measure]
+  set offset [{*}$reserve]
   if {$offset > $tolerance} {
-    lassign [top_trim $lay $measure $extra $offset [top_trunk_rate $clock $layout] $tolerance] layout extra offset
+    lassign [top_trim $lay $reserve $extra $offset [top_trunk_rate $clock $layout] $tolerance] layout extra offset
   }
   set cells [top_delay_line [$block findNet ${clock}_column] $clock $measure]
   set offset [{*}$measure]
@@ -527,8 +549,8 @@ foreach clock {clk_core clk_bx} {
     lassign $trimmed layout extra offset
   }
   dict set layouts $clock $layout
-  utl::info FLW 934 [format "%s: %d delay cells, column path %+.0f um against a slice's, column range %+.3f ns from the slices' at slow" \
-    $clock $cells [expr {[dict get $layout back_length] - [dict get $layout slice_length]}] $offset]
+  utl::info FLW 934 [format "%s: %d delay cells, column path %+.0f um against a slice's, column range %+.3f ns from the slices' at slow, aimed at %+.3f" \
+    $clock $cells [expr {[dict get $layout back_length] - [dict get $layout slice_length]}] [expr {$offset - $lead}] [expr {-$lead}]]
 }
 
 set lay [list apply {{like extra} {trunk_lay clk_axi $extra $like}} [dict get $layouts clk_core]]
