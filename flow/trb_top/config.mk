@@ -112,8 +112,8 @@ export CTS_BUF_DISTANCE       = 200
 # Run r38 put the routed column 0.38 ns (clk_core) and 0.10 ns (clk_bx)
 # after the slices, less what clock_eco.tcl's slew and domain fixes take
 # back from its latest registers.
-export TOP_COLUMN_LEAD         = clk_core 0.30 clk_bx 0.05
-export TOP_COLUMN_LINE         = clk_core 0.50 clk_bx 0.30
+export TOP_COLUMN_LEAD         = clk_core 0.08 clk_bx 0.00
+export TOP_COLUMN_LINE         = clk_core 0.25 clk_bx 0.25
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_macros.tcl
 
