@@ -42,19 +42,19 @@ trb_top,bench_cycles,4560
 trb_top,bench_power_window_end_ns,36706.9
 trb_top,bench_power_window_start_ns,2930.2
 trb_top,bench_readout_beats_per_cycle,1
-trb_top,cell_area_um2,359219
+trb_top,cell_area_um2,355216
 trb_top,core_area_um2,8.19818e+06
 trb_top,die_area_um2,8.19818e+06
 trb_top,excepted_endpoints,630
 trb_top,exceptions,14
-trb_top,hold_slack_ns,0.062196
+trb_top,hold_slack_ns,0.062762
 trb_top,max_delays_ns,8.695
 trb_top,period_ns,8.695
-trb_top,power_mw,107.787
-trb_top,setup_slack_ns,0.437209
+trb_top,power_mw,106.921
+trb_top,setup_slack_ns,0.627152
 trb_top,synth_cells,11652
 trb_top,timed_endpoints,22944
-trb_top,wire_length_um,1.79365e+06
+trb_top,wire_length_um,1.77154e+06
 trb_top_eco,bench_accept_to_first_beat_worst_cycles,154.1
 trb_top_eco,bench_bist_window_end_ns,220858
 trb_top_eco,bench_bist_window_start_ns,42158.7
@@ -62,16 +62,16 @@ trb_top_eco,bench_cycles,4560
 trb_top_eco,bench_power_window_end_ns,36706.9
 trb_top_eco,bench_power_window_start_ns,2930.2
 trb_top_eco,bench_readout_beats_per_cycle,1
-trb_top_eco,cell_area_um2,359219
+trb_top_eco,cell_area_um2,355216
 trb_top_eco,core_area_um2,8.19818e+06
 trb_top_eco,die_area_um2,8.19818e+06
 trb_top_eco,excepted_endpoints,630
 trb_top_eco,exceptions,14
-trb_top_eco,hold_slack_ns,0.06245
+trb_top_eco,hold_slack_ns,0.062833
 trb_top_eco,max_delays_ns,8.695
 trb_top_eco,period_ns,8.695
-trb_top_eco,power_mw,107.799
-trb_top_eco,setup_slack_ns,0.436943
+trb_top_eco,power_mw,106.941
+trb_top_eco,setup_slack_ns,0.624708
 trb_top_eco,synth_cells,11652
 trb_top_eco,timed_endpoints,22944
-trb_top_eco,wire_length_um,1.79365e+06
+trb_top_eco,wire_length_um,1.77154e+06

@@ -110,8 +110,9 @@ export CTS_BUF_DISTANCE       = 200
 # which the estimates before routing miss on the column's own trees, and
 # keeps TOP_COLUMN_LINE (ns) of delay cells for the routed trims (cts.tcl).
 # Run r38 put the routed column 0.38 ns (clk_core) and 0.10 ns (clk_bx)
-# after the slices, less what clock_eco.tcl's slew and domain fixes take
-# back from its latest registers.
+# after the slices. With the slow inner nets upsized on the extraction
+# (clock_eco.tcl), run r39's lead of 0.30 ns left clk_core's column 0.22 ns
+# early, hence 0.08 ns.
 export TOP_COLUMN_LEAD         = clk_core 0.08 clk_bx 0.00
 export TOP_COLUMN_LINE         = clk_core 0.25 clk_bx 0.25
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
