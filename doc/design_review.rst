@@ -651,16 +651,20 @@ named by their ``+test`` value, flow runs by their make target.
        pins, and spread 0.468 ns on ``clk_core`` and 0.690 ns on ``clk_bx``
        over all flip-flops (finding C1).
      - medium
-     - A trunk designed for delay per millimetre, matched branches, the
-       column balanced by a path that tracks the trunk, and ``clk_axi`` on
-       ``clk_core``'s distribution, on the rebuilt slices. Not done in this
-       release: the top keeps the distribution of release 1.1, balanced
-       to the new slices' insertion through its views; open.
-     - Runs r35 and r37: ``clk_core`` spreads 0.730 ns over all registers at
-       the tree stage with the rebuilt slices, and the mean at the top's
-       registers is 3.982 ns; a rebuilt distribution tried on
-       release 1.1's top reached the slices' farthest pin in 1.591 ns and
-       the top's flip-flops in 3.593 ns, spread 0.489 ns (open)
+     - Trunks of ``sg13g2_inv_16`` every 700 um on Metal5 and TopMetal1,
+       matched branches to the slices, the column's way back as long as a
+       slice's path, ``clk_axi`` on ``clk_core``'s column path, and the
+       column's domain pads, delay lines and SRAM branches trimmed on each
+       routed round's extraction after its slow inner nets are upsized.
+       In the flow from release 1.3; release 1.2 kept release 1.1's
+       distribution.
+     - Runs r38 to r41: at slow on the routed top of r41, ``clk_core``
+       reaches the farthest slice pin in 1.386 ns and the top's flip-flops
+       in 2.507 ns, ``clk_axi`` within 0.013 ns of it, the SRAM pins
+       within 0.096 ns of their offsets, ``clk_bx`` spreads 0.296 ns and
+       ``clk_axi`` 0.037 ns over every flip-flop. ``clk_core`` spreads
+       0.463 ns, inside the slices' own 0.434 ns range (T4) (open; r37:
+       2.473 ns, 3.982 ns, 0.235 ns, 0.916 ns)
    * - T6
      - The top's supply pins were not the six taps
      - Each rail's block pin also held its 28 TopMetal2 strap ends on the

@@ -11,8 +11,8 @@ Monywa-TRB integration notes
 ============
 
 These notes give what a chip team needs to place, power, clock, constrain
-and test the block. Every figure names the run that made it: run r37, the
-release run of 1.2, for the top level ``trb_top`` and for the slice
+and test the block. Every figure names the run that made it: run r41, the
+release run of 1.3, for the top level ``trb_top`` and for the slice
 ``trb_slice``, on the databases that each level's IR ECO wrote, unless a
 section names another run. A figure that follows from the
 constraints or the RTL names that source instead. The function, ports and
@@ -58,7 +58,7 @@ and the corner's ``trb_slice_C.spef`` under each of ``u_slice0`` to
 2.1 Outline
 -----------
 
-The die of run r37 is 6,144.00 x 1,334.34 um with its origin at the
+The die of run r41 is 6,144.00 x 1,334.34 um with its origin at the
 south-west corner (6,147.84 um wide up to release 1.1: the rebuilt slices
 are narrower). The drawn layout reaches 0.24 um beyond the die on the
 west and east sides (well and implant of the edge fill cells) and 0.63 um
@@ -69,7 +69,7 @@ kit's spacing to it.
 2.2 Signal pins
 ---------------
 
-All 842 signal pins sit on three edges, as counted in run r37's database
+All 842 signal pins sit on three edges, as counted in run r41's database
 below. The pins are 0.2 um wide and reach 1 um into the block. No signal
 pin is on the east edge.
 
@@ -119,19 +119,21 @@ y (um)                 Ports
 -------------------
 
 Most inputs present a few femtofarads (the timing model's median pin
-capacitance is 3.1 fF at the slow corner of run r37). A few ports drive a
-long wire from the west edge before their first buffer, and the model
-gives them the wire's capacitance. The largest in run r37's slow model are
-listed below.
+capacitance is 2.8 fF at the slow corner of run r41, and each clock port
+43 fF, the first trunk inverter). A few ports drive a long wire from the
+west edge before their first buffer, and the model gives them the wire's
+capacitance. The largest in run r41's slow model are listed below; they
+are up to 0.13 pF above release 1.2's (run r37), whose routes to the same
+buffers were shorter.
 
 ====================================================================  ================
 Ports                                                                 Capacitance (pF)
 ====================================================================  ================
-``scan_in[19]``, ``scan_in[15]``                                      0.168 to 0.198
-``scan_in[16]``, ``scan_out[27]``, ``scan_in[14]``, ``scan_in[17]``,  0.107 to 0.142
-``scan_in[18]``, ``scan_in[20]``
-``trg_bx[0]`` to ``trg_bx[11]``                                       0.070 to 0.098
-``test_mode``, ``rst_bx_n``                                           0.058 to 0.059
+``scan_in[19]``, ``trg_bx[11]``, ``scan_in[18]``                      0.219 to 0.250
+``trg_bx[3]``, ``scan_in[14]``, ``scan_in[15]``, ``trg_bx[10]``,      0.131 to 0.197
+``scan_in[16]``, ``scan_in[20]``
+``scan_in[17]``, ``trg_bx[8]``, ``trg_bx[7]``, ``trg_bx[4]``          0.102 to 0.117
+``trg_bx[0]``, ``trg_bx[2]``, ``scan_out[27]``                        0.080 to 0.089
 ====================================================================  ================
 
 =========
@@ -145,7 +147,7 @@ The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters
 at six TopMetal2 taps, three on the north side and three on the south side,
 over the top column and over the channels between slices 0 and 1 and
 between slices 2 and 3 (Monywa-TRB specification, section 9.3). The taps of
-run r37 are given below. Each lies on the rail's outermost TopMetal2 strap,
+run r41 are given below. Each lies on the rail's outermost TopMetal2 strap,
 right above a TopMetal1 strap of the same rail, and each is 8 um high.
 The middle and east taps lie 3.84 um further west than in release 1.1,
 with the narrower die.
@@ -184,38 +186,38 @@ edge, and the same holds for the south VDD taps.
 3.2 Current
 -----------
 
-The power sign-off of run r37 gives 107.79 mW at the typical corner on the
-power-virus run, with each slice at the 20.66 mW of its own run (r37;
-18.68 mW in release 1.1). That is 89.8 mA through each rail, and 112.3 mA
-at 1.25 times the power, the margin the drop limit is set at (Monywa-TRB
-specification, section 7.4). The BIST run draws 83.33 mW (69.4 mA) on the
-routed top before its IR ECO, with each slice at the 16.43 mW of its own
-BIST run.
+The power sign-off of run r41 gives 106.92 mW at the typical corner on the
+power-virus run, with each slice at the 20.66 mW of its own run (107.79 mW
+in release 1.2, whose top took 0.81 mW more in its clock trees). That is
+89.1 mA through each rail, and 111.4 mA at 1.25 times the power, the margin
+the drop limit is set at (Monywa-TRB specification, section 7.4). The BIST
+run draws 82.53 mW (68.8 mA) on the routed top before its IR ECO, with each
+slice at the 16.43 mW of its own BIST run.
 
-Fed at its six taps alone, the routed top drops 0.507% (6.08 mV) on VDD
-and 0.465% (5.59 mV) on VSS under sign-off's analysis. The worst places
-lie in the top column: on VDD at its west edge (x = 1, y = 677 um), on
-VSS at the column's clock buffers just north of derandomizer bank 0
-(x = 262, y = 521 um), 820 and 550 um in a straight line from the nearest
-tap. The IR ECO joins the
-column's TopMetal1 strap ends to the rail's next TopMetal2 strap and adds
-straps over the hot spots; it moves no cell. After it the worst drop is
-0.358% (4.29 mV) on VDD, at the same place, and 0.288% (3.45 mV) on VSS,
-at the same buffer. The currents that leave each tap of the hand-off
-database, after the ECO (``make tap-currents``), are given below.
+Fed at its six taps alone, the routed top drops 0.454% (5.45 mV) on VDD
+and 0.451% (5.41 mV) on VSS under sign-off's analysis. The worst places
+lie at the column's clock buffers just north of derandomizer bank 0, on
+VDD at ``clkbuf_4_1_0_clk_core_column_regs`` (x = 268, y = 518 um) and on
+VSS at ``clkload204`` (x = 263, y = 522 um), about 550 um in a straight
+line from the nearest tap. The IR ECO joins the column's TopMetal1 strap
+ends to the rail's next TopMetal2 strap and adds straps over the hot
+spots; it moves no cell. After it the worst drop is 0.310% (3.72 mV) on
+VDD, at ``fanout9555`` (x = 504, y = 578 um), and 0.283% (3.40 mV) on
+VSS, at the same ``clkload204``. The currents that leave each tap of the
+hand-off database, after the ECO (``make tap-currents``), are given below.
 
 ====  =====  ======  ========  ========
 Rail  Side   x 482   x 2,267   x 4,844
 ====  =====  ======  ========  ========
-VDD   north  12.39   14.79     16.01
-VDD   south  13.96   15.90     16.78
-VSS   north  13.79   13.89     15.37
-VSS   south  14.58   15.52     16.69
+VDD   north  11.92   14.85     16.03
+VDD   south  13.97   15.65     16.71
+VSS   north  13.57   13.86     15.34
+VSS   south  14.59   15.19     16.57
 ====  =====  ======  ========  ========
 
 Currents are in mA, by tap position (x in um, rounded), and add up to the
-rail's 89.83 mA. Before the ECO the column's taps carried 6.07 to
-7.63 mA and the others 18.10 to 20.50 mA: the ECO's links let the column
+rail's 89.12 mA. Before the ECO the column's taps carried 6.02 to
+7.58 mA and the others 18.04 to 20.13 mA: the ECO's links let the column
 draw from its own taps.
 
 3.3 What the chip grid provides
@@ -226,8 +228,8 @@ drop limit of 24 mV per rail at 1.25 times the power-virus power is spent
 inside the block, measured from its pins: 15 mV in the top and 9 mV in a
 slice (Monywa-TRB specification, section 7.4). The chip's own drop up to the
 pins is outside that limit and must be budgeted by the chip. Fed at the six
-taps alone, the top's and a slice's own drop add up to 6.675 mV at 1.25
-times the power at slice 0 (VDD) in run r37, and 4.736 mV at slice 3
+taps alone, the top's and a slice's own drop add up to 6.640 mV at 1.25
+times the power at slice 0 (VDD) in run r41, and 4.739 mV at slice 3
 (VDD) after the IR ECO, against 24 mV. The chip's straps must not cross the block on any layer
 (section 9).
 
@@ -263,36 +265,42 @@ no hold check. Hold margin is 50 ps for every clock, and the derates are
 4.2 Insertion delay
 -------------------
 
-The sign-off of run r37 gives the mean clock arrival at the top's own
-registers, from the port, in the table below. The top's clock tree is the
-one that release 1.1 designed; the slices' trees are those of release 1.2
-(Monywa-TRB specification, section 9.4).
+The top's clock report on run r41's last routed round, with its
+extraction at sign-off's capacitance, gives the mean clock arrival at the
+top's own registers, from the port, in the table below. The top's
+distribution is that of release 1.3 (Monywa-TRB design review, row T5) and
+the slices' trees those of release 1.2 (Monywa-TRB specification,
+section 9.4). The typical corner was not measured.
 
-=============  ==========  =========  ==========
-Clock          slow (ns)   typ (ns)   fast (ns)
-=============  ==========  =========  ==========
-``clk_core``   3.982       2.602      1.800
-``clk_axi``    3.747       2.439      1.683
-``clk_bx``     3.334       2.180      1.515
-=============  ==========  =========  ==========
+=============  ==========  ==========
+Clock          slow (ns)   fast (ns)
+=============  ==========  ==========
+``clk_core``   2.507       1.191
+``clk_axi``    2.500       1.178
+``clk_bx``     2.389       1.212
+=============  ==========  ==========
 
-Release 1.1 (run r24) read 4.683, 4.440 and 3.634 ns at slow. The timing
-model gives the earliest and latest arrival at the registers, slices
-included, as the clock-tree arcs of each clock pin, without derates and at
-a clock with no slew (run r37, rising edge).
+Release 1.2 (run r37) read 3.982, 3.747 and 3.334 ns at slow, and release
+1.1 (run r24) 4.683, 4.440 and 3.634 ns. ``clk_core`` reaches the farthest
+slice clock pin 1.386 ns after the port at slow. The timing model gives the
+earliest and latest arrival at the registers, slices included, as the
+clock-tree arcs of each clock pin, without derates and at a clock with no
+slew (run r41, rising edge).
 
 =============  =====================  =====================
 Clock          slow, min to max (ns)  fast, min to max (ns)
 =============  =====================  =====================
-``clk_core``   3.332 to 4.372         1.551 to 1.990
-``clk_axi``    3.682 to 3.709         1.655 to 1.676
-``clk_bx``     2.761 to 3.480         1.302 to 1.610
+``clk_core``   1.861 to 2.698         0.931 to 1.414
+``clk_axi``    2.403 to 2.439         1.138 to 1.160
+``clk_bx``     1.644 to 2.512         0.914 to 1.354
 =============  =====================  =====================
 
-The spread of ``clk_core`` over all registers, the slices' included,
-exceeds the 0.35 ns of the design review (finding C1 and row T5): the
-top's column registers arrive after the slices'. It stays an open item of
-release 1.2.
+Over every register, the slices' included, ``clk_core`` spreads 0.463 ns
+at slow and 0.324 ns at fast, ``clk_bx`` 0.296 and 0.199 ns and
+``clk_axi`` 0.037 and 0.022 ns. ``clk_core`` exceeds the 0.35 ns of the
+design review at slow (finding C1 and row T5): a slice's own registers
+span 0.374 ns, and the top's lie inside the slices' range. It stays an
+open item of release 1.3.
 
 ===================
 5. Port constraints
@@ -397,7 +405,7 @@ again.
 Every flip-flop of the block is on a scan chain, with one clock per chain.
 ``test_mode`` = 1 puts the clock gates' test enables on, and ``scan_en`` = 1
 selects the scan inputs; both are 0 in ``func`` and ``mbist``. The chains
-below are those of run r37, as the flow stitched them after global
+below are those of run r41, as the flow stitched them after global
 placement. In the top's netlist ``scan_in[7s + k]`` reaches chain k of
 slice s, so ports 0 to 27 belong to the slices and ports 28 to 34 to the
 top's own logic.
@@ -440,11 +448,11 @@ test as follows, with the registers of the Monywa-TRB interface, section 4.
 #. Write ``CTRL`` = 1 to let accepts in again.
 
 The test takes 20,496 core cycles plus the ``clk_bx`` handshake (derived
-in the specification). In the bench's BIST run of run r37's sign-off it
+in the specification). In the bench's BIST run of run r41's sign-off it
 lasted from 42,158.7 ns to 220,858.3 ns, 178.7 us. It runs in mode
-``mbist`` at the clocks of ``func``, and draws 83.33 mW at the typical
-corner (run r37, on the top before its IR ECO), below the power virus's
-107.79 mW.
+``mbist`` at the clocks of ``func``, and draws 82.53 mW at the typical
+corner (run r41, on the top before its IR ECO), below the power virus's
+106.92 mW.
 
 =================
 8. Timing model
@@ -479,27 +487,28 @@ which the chip adds.
 ``make handoff`` times every port both ways, with the model alone and flat
 with both levels' netlists and extractions, under the same port constraints,
 and fails when a group of ports differs by more than 50 ps in worst setup or
-hold slack. For run r37's IR ECO databases, in ``func`` and ``mbist`` at the
-slow and fast corners, every group agrees within 6 ps. Single ports differ
-by more than 50 ps only at ``scan_in[19]``, the port with the largest wire
-capacitance of section 2.3, in 2 port checks at slow in each mode and none
-at fast: the model sees its data 56 ps worse in setup and 55 ps better in
-hold at slow. The comparison's slacks are not sign-off's: the model has no
+hold slack. For run r41's IR ECO databases, in ``func`` and ``mbist`` at the
+slow and fast corners, every group agrees within 31 ps (the hold of the
+trigger inputs at slow; every other group within 8 ps). Single ports
+differ by more than 50 ps in 4 port checks at slow in each mode and none at
+fast, the worst at ``scan_in[19]``, the port with the largest wire
+capacitance of section 2.3: the model sees its data 66 ps worse in setup
+and 61 ps better in hold at slow. The comparison's slacks are not sign-off's: the model has no
 registers whose mean clock arrival a port budget could follow, so both
 views take the port delays from the clock edge, as a chip's constraints
 written at its own clock pins would, and each register's insertion delay
 lands in the slack. An output's setup slack there is therefore about the
-insertion delay short (the readout outputs read -0.732 ns flat and
--0.726 ns in the model at slow on run r37), while the block's sign-off of
-run r37, with its budgets at the mean arrival, meets every output's setup
-at slow on the same database, by 1.691 ns at the worst output
-``scan_out[22]``. What the comparison judges is the difference between the
+insertion delay short (the scan outputs read -1.463 ns flat and
+-1.455 ns in the model at slow on run r41), while the block's sign-off of
+run r41, with its budgets at the mean arrival, meets every output's setup
+at slow on the same database, by 1.190 ns at the worst output
+``scan_out[14]``. What the comparison judges is the difference between the
 views. A model written from the placed database of run r17 failed the
 comparison in 17 of the 18 judged groups at slow and in all 18 at fast.
 
-Run r37's sign-off meets hold by 62 ps at the fast corner, on a path into
-derandomizer bank 0 (``hold_data[2]`` to ``A_DIN[2]``), before and after
-the IR ECO.
+Run r41's sign-off meets hold by 63 ps at the fast corner, on a scan
+path between two algorithm-reader registers (``g_cross[5].line[46]`` to
+the scan input of ``g_cross[3].line[46]``), before and after the IR ECO.
 
 8.3 What the model leaves out
 -----------------------------

@@ -381,6 +381,46 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 359,219
      - every step passed in 1 h 58 min; the four configurations SIGNOFF PASS with the release bars
+   * - r38
+     - trb_top
+     - routed, two rounds, on r37's placement and slice views
+     - +0.414
+     - 0.000
+     - +0.019
+     - 0
+     - 0
+     - -
+     - rebuilt clock distribution: trunk, insertion and ``clk_axi`` met; the column's register tree 0.38 ns late once routed
+   * - r39
+     - trb_top
+     - routed, two rounds, on r37's placement and slice views
+     - +0.368
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - -
+     - slow inner clock nets upsized on the extraction, finer SRAM trims; column 0.22 ns early, setup short of +0.40 ns
+   * - r40
+     - trb_top
+     - signed off, on r37's placement and slice views
+     - +0.627
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 355,216
+     - column lead 0.08 ns: every T5 target but the ``clk_core`` spread (0.463 ns); sign-off passed, figures recorded
+   * - r41
+     - both
+     - release run of 1.3, clean clone of 85da560, make release
+     - +0.616
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 355,216
+     - every step passed in 2 h 21 min; the four configurations SIGNOFF PASS with the release bars; the top reproduces r40
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -394,7 +434,10 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r23_release_attempt.rst``, ``r24_release.rst``, ``r25_rehearsal.rst``,
 ``r26_release.rst``, ``r27_slice_clock_tree.rst``,
 ``r28_slice_replicated_selects.rst``, ``r35_rehearsal.rst`` (r29 to r35),
-``r36_top_electrical.rst``, ``r37_release.rst``.
+``r36_top_electrical.rst``, ``r37_release.rst``,
+``r38_top_clock_attempts.rst`` (r38 to r40), ``r41_release.rst``.
 In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
-parasitics. In r07 and r08 the
+parasitics. In r38 and r39 they are the routed last round's, read on its
+extraction at sign-off's capacitance without sign-off, and in r40 and r41
+the sign-off run's. In r07 and r08 the
 slice's figure comes first.
