@@ -224,7 +224,7 @@ VSS). The IR ECO, which moves no clock buffer, takes VDD to 3.72 mV at
 ``fanout9555`` (x = 504, y = 578 um) and VSS to 3.40 mV at the same
 ``clkload204``. The ECO's own record
 (``r41_ir_eco_report.txt``) reads the ten worst places before it again
-after it, each 1.7 to 1.8 mV lower on VDD, with no cell added, removed,
+after it, each 1.71 to 1.89 mV lower on VDD, with no cell added, removed,
 resized or moved at the top, and the summed slice and top drop at 1.25
 times the power falls from 6.640 to 4.739 mV against 24 mV.
 
