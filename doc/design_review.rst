@@ -638,11 +638,17 @@ named by their ``+test`` value, flow runs by their make target.
        registers of the SRAM pin channels arrives last through the tree's
        longest wires. Tried three ways (the tree builder's settings, the
        builder on cloned gates, the scripted tree, also with branch sizing);
-       open.
+       open. A fourth way, pads ahead of the nodes that drive leaf buffers,
+       balanced on each routed round's extraction, met T4 on the routed
+       slice (run r48), but the top did not route on that slice's views;
+       it is kept as a patch and not merged
+       (``runs/r42_slice_clock_balance.rst``).
      - Runs r27, r28 and r30: ``clk_core`` 1.288 ns mean and 0.374 ns
        spread at slow on the routed slice (target 1.4 and 0.20 ns),
        ``clk_bx`` 1.064 and 0.215 ns (1.2 and 0.25 ns), the SRAM pins -0.10 to
-       -0.03 ns and -0.17 to -0.12 ns from the flip-flop mean
+       -0.03 ns and -0.17 to -0.12 ns from the flip-flop mean; run r48
+       (not merged): ``clk_core`` 1.335 and 0.149 ns, ``clk_bx`` 1.119 and
+       0.225 ns, SRAM pins -0.157 to -0.151 ns and -0.237 to -0.117 ns
    * - T5
      - The top's clock distribution adds 2.6 ns and spreads the slices'
        trees

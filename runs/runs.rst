@@ -421,6 +421,66 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 355,216
      - every step passed in 2 h 21 min; the four configurations SIGNOFF PASS with the release bars; the top reproduces r40
+   * - r42
+     - trb_slice
+     - release 1.3's placed slice, tree stage with rehoming and pads, routed, two rounds swapping the pads
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``clk_core`` 1.239 to 1.486 ns at the first round: unpadded nodes fall early once extracted, where a swap cannot reach them
+   * - r43
+     - trb_slice
+     - as r42, both rounds adding, swapping and removing pads
+     - +0.286 (read)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - spread 0.130 ns, mean 1.394 ns; the rounds' repairs read clock nets without their extraction
+   * - r44, r45
+     - trb_slice
+     - r43's rounds again, the second round's swaps before or after its setup repair
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - setup repair still reads no violation: the stale-guide reroute drops the clock nets' extraction
+   * - r46
+     - trb_slice
+     - r43's rounds again, the extraction read again after the stale-guide reroute
+     - +0.446 (read)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - spread 0.135 ns, mean 1.404 ns, 4 ps over T4
+   * - r47
+     - trb_slice
+     - r46 with the rounds aiming low in the window, views
+     - +0.454 (read)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``clk_core`` 1.371 ns and 0.149 ns met; ``clk_bx`` spread 0.277 ns over its 0.25 ns
+   * - r48
+     - trb_slice / top
+     - ``clk_bx`` balanced too (branch t4b, dc4a8ab); slice signed off with ``--record``; top from scratch on its views
+     - +0.480
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 408,042
+     - slice meets T4 (``clk_core`` 1.335 / 0.149 ns, ``clk_bx`` 1.119 / 0.225 ns), SIGNOFF PASS; the top's global route stopped (GRT-0116, 1,110 gcells over on TopMetal1): not merged
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -435,9 +495,12 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r26_release.rst``, ``r27_slice_clock_tree.rst``,
 ``r28_slice_replicated_selects.rst``, ``r35_rehearsal.rst`` (r29 to r35),
 ``r36_top_electrical.rst``, ``r37_release.rst``,
-``r38_top_clock_attempts.rst`` (r38 to r40), ``r41_release.rst``.
+``r38_top_clock_attempts.rst`` (r38 to r40), ``r41_release.rst``,
+``r42_slice_clock_balance.rst`` (r42 to r48).
 In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r38 and r39 they are the routed last round's, read on its
-extraction at sign-off's capacitance without sign-off, and in r40 and r41
-the sign-off run's. In r07 and r08 the
+extraction at sign-off's capacitance without sign-off, and in r40, r41 and
+r48 the sign-off run's. In r43 to r47, "(read)" marks the ``func`` setup
+of a timing session of its own on the last round's extraction, which is no
+project check (``r42_slice_clock_balance.rst``). In r07 and r08 the
 slice's figure comes first.
