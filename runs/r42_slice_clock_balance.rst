@@ -61,7 +61,7 @@ Fix
 * ``clock_tree.tcl`` moves a load of the last top-down level that lies
   over 150 um from its buffer to the nearest buffer of that level with room
   under the fanout limit, when that one is under half as far, and centres
-  the buffers that changed (``SLICE_REHOME_DISTANCE``). In r42 to r47 it
+  the buffers that changed (``SLICE_REHOME_DISTANCE``). In r42 to r48 it
   moved the ten loads, ``u_gate_clone7`` from 502 to 78 um.
 * ``clock_balance.tcl`` lays the nodes into a window of
   ``SLICE_CLOCK_AIM`` (0.13 ns) that ends at the latest node without a pad:
@@ -210,7 +210,11 @@ rounds were raised to 150.
 
 The sign-off of the top (``trb_top``), the top's IR ECO round and the
 records of the top were therefore not made, and T5 was not measured on
-r48's slices.
+r48's slices. The slice's IR ECO round and its views were made beside it,
+and ``signoff run signoff/trb_slice_eco.toml --record`` on them passed
+(SIGNOFF PASS, 30 checks, frozen among them): ``func`` setup +0.478 ns,
+hold +0.047 ns, worst drop 0.332 mV on VDD and 0.343 mV on VSS
+(0.576 and 0.375 mV before the ECO).
 
 Outcome
 =======
