@@ -206,7 +206,10 @@ the column's tree (62 leaves more than 0.15 ns late, 32 moved up a level,
 against 68 and 23 in r41); why the router then could not fit the column's
 clock nets on TopMetal1 was not found in this session. Release 1.2's top
 failed global routing the same way once (run r30) before its congestion
-rounds were raised to 150.
+rounds were raised to 150. The same top built to global routing on run
+r47's views (``clk_core`` balanced, ``clk_bx`` not) routed with no
+overflow, 5.91% of TopMetal1 in use (r41: 6.16%), so the balanced
+``clk_core`` tree alone does not block the top.
 
 The sign-off of the top (``trb_top``), the top's IR ECO round and the
 records of the top were therefore not made, and T5 was not measured on
