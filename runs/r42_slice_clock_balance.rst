@@ -209,7 +209,48 @@ failed global routing the same way once (run r30) before its congestion
 rounds were raised to 150. The same top built to global routing on run
 r47's views (``clk_core`` balanced, ``clk_bx`` not) routed with no
 overflow, 5.91% of TopMetal1 in use (r41: 6.16%), so the balanced
-``clk_core`` tree alone does not block the top.
+``clk_core`` tree alone does not block the top. That top was then routed
+and taken through both routed rounds with the branch's ``flow/lib/eco.tcl``
+(the extraction read again after the stale-guide reroute), and its clock
+report (``make top-clocks-routed TOP_CLOCKS_VARIANT=eco2``, the top's own
+flip-flops and the slices' at their pin plus the views' insertion) read, at
+slow / fast:
+
+.. list-table:: T5 on run r47's slices (branch flow; no sign-off)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r47 slices
+     - r41 (release 1.3)
+     - Target
+   * - ``clk_core`` trunk, port to the farthest slice pin (slow)
+     - 1.550 ns
+     - 1.386 ns
+     - 2.0 ns
+   * - ``clk_core`` mean at the top's flip-flops (slow)
+     - 2.768 ns
+     - 2.507 ns
+     - 3.6 ns
+   * - ``clk_core`` spread, every flip-flop
+     - 0.420 / 0.272 ns
+     - 0.463 / 0.324 ns
+     - 0.35 ns
+   * - ``clk_bx`` spread, every flip-flop
+     - 0.554 / 0.291 ns
+     - 0.296 / 0.199 ns
+     - 0.35 ns
+   * - ``clk_axi`` spread; mean less ``clk_core``'s
+     - 0.022 ns; +0.005 / -0.037 ns
+     - 0.037 ns; -0.007 / -0.013 ns
+     - 0.35 ns; 0.10 ns
+
+With the slices at 0.149 ns, ``clk_core``'s spread over every flip-flop is
+now set by the top's own flip-flops, 2.577 to 2.997 ns at slow: the
+second round left the column's domains 0.187 ns apart after its pads'
+trim (0.286 ns before). ``clk_bx`` got worse on both counts: r47's slices
+spread 0.277 ns, and the round left the column's range 0.205 ns after the
+slices'. T5 is therefore not met on these slices either.
 
 The sign-off of the top (``trb_top``), the top's IR ECO round and the
 records of the top were therefore not made, and T5 was not measured on
