@@ -457,6 +457,25 @@ spare-distance:
 	done; \
 	exit $$status
 
+# doc/spares_slice.png and doc/spares_top.png: the spare clusters and the
+# flip-flops they serve on each level's hand-off database
+# (scripts/spare_map.tcl), generated here and committed; ECOIR_RUN names
+# the run
+SPARE_MAP_LAYOUTS ?= slice:$(slice_ecoir_DIR)/6_final.odb:0 top:$(top_ecoir_DIR)/6_final.odb:1
+
+.PHONY: spare-maps
+spare-maps:
+	mkdir -p $(CHECK_WORK)/spares
+	for entry in $(SPARE_MAP_LAYOUTS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; layout=$${rest%:*}; column=$${rest##*:}; \
+	  SPARE_LAYOUT=$$layout SPARE_MAP=$(CHECK_WORK)/spares/map_$$name.mvg SPARE_MAP_RUN=$(ECOIR_RUN) SPARE_REACH=$(SPARE_REACH) \
+	    SPARE_RICH_MIX='$(SPARE_RICH_MIX)' SPARE_COLUMN_ONLY=$$column \
+	    openroad -no_init -no_splash -exit scripts/spare_map.tcl > $(CHECK_WORK)/spares/map_$$name.log 2>&1; \
+	  grep -E "^(PASS|FAIL)" $(CHECK_WORK)/spares/map_$$name.log; \
+	  grep -q "^PASS" $(CHECK_WORK)/spares/map_$$name.log || exit 1; \
+	  convert -font DejaVu-Sans mvg:$(CHECK_WORK)/spares/map_$$name.mvg -colors 64 doc/spares_$$name.png || exit 1; \
+	done
+
 # The routed rounds' extraction count stopping on a net that a script
 # rebuilt, on the slice's final database and extraction
 .PHONY: eco-extraction-refuses

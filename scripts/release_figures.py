@@ -17,8 +17,11 @@ import pathlib
 import re
 import sys
 
-CONFIGS = ["trb_slice", "trb_top", "trb_slice_eco", "trb_top_eco", "trb_slice_bist", "trb_top_bist"]
-WHOLE = ["trb_slice", "trb_top", "trb_slice_eco", "trb_top_eco"]
+CONFIGS = ["trb_slice", "trb_top", "trb_slice_eco", "trb_top_eco", "trb_slice_rehearsal", "trb_top_rehearsal",
+           "trb_slice_bist", "trb_top_bist"]
+WHOLE = ["trb_slice", "trb_top", "trb_slice_eco", "trb_top_eco", "trb_slice_rehearsal", "trb_top_rehearsal"]
+# Configurations whose [frozen] check compares against a start database
+FROZEN = ["trb_slice_eco", "trb_top_eco", "trb_slice_rehearsal", "trb_top_rehearsal"]
 MODES = ["func", "shift", "mbist"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
@@ -87,7 +90,7 @@ def whole(report, out):
         out.append(f"  IR {item['name']:10s} {item['text']}")
     out.append(f"  clocks        latency {figure(report, 'clock_latency_ns'):.3f} ns, skew {figure(report, 'clock_skew_ns'):.3f} ns,"
                f" port skew {figure(report, 'port_skew_ns'):.3f} ns, clock slew {figure(report, 'clock_slew_ps'):.0f} ps")
-    if name.endswith("_eco"):
+    if name in FROZEN:
         frozen = check_items(report, "frozen")
         counts = ", ".join(f"{key} {figure(report, key)}" for key in
                            ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"))
@@ -98,7 +101,9 @@ def whole(report, out):
             continue
         notes = "; ".join(entry.get("notes", []))[:200]
         out.append(f"  {check:13s} {entry['status']}" + (f" ({notes})" if notes else ""))
-    if report["figures"].get("mutants_percent") is not None:
+    if name.endswith("_rehearsal"):
+        out.append("  bench         not run: the rehearsal's function is not a product change")
+    elif report["figures"].get("mutants_percent") is not None:
         out.append(f"  bench         mutants {figure(report, 'mutants_percent'):.1f}%, control {figure(report, 'control_mutants_percent'):.1f}%,"
                    f" lines {figure(report, 'lines_percent'):.1f}%, branches {figure(report, 'branches_percent'):.1f}%")
     out.append("")
