@@ -753,7 +753,9 @@ named by their ``+test`` value, flow runs by their make target.
        placed, placed utilization 51.97%, sign-off passed with
        ``--release``. Run r50's top column: 31 clusters, 288 spares
        (1.86%), worst 145.6 um placed and 147.7 um routed (r49: 151.5 um
-       routed, on r49's slice).
+       routed, on r49's slice). At the top the spare flip-flops stand
+       among the tree builder's sinks, which left r50's column late of
+       the slices (M5).
    * - M4
      - No metal-only change path
      - The release after this one is to be a change in metal alone.
@@ -779,8 +781,18 @@ named by their ``+test`` value, flow runs by their make target.
      - The release run re-measures them.
      - Run r50: slice ``func`` setup +0.640 ns, hold +0.019 ns,
        20.92 mW, ``clk_core`` spread 0.254 ns; top setup +0.495 ns, hold
-       +0.027 ns, every top check passed but ``record``. The top's T5
-       clock figures were not read. Open until the release run.
+       +0.027 ns; all six configurations SIGNOFF PASS with ``--record``
+       on its build. The top's T5 clock report on r50's last routed round
+       misses two figures: ``clk_core`` spreads 0.632 ns (release 1.3:
+       0.463) and ``clk_bx`` 0.431 ns against 0.35 (release 1.3: 0.296).
+       The causes are the spare flip-flops among the tree builder's sinks
+       and leaves moved onto a clock gate. Development runs r51 to r55
+       (``runs/r51_top_clock_spares.rst``) cured those and showed the
+       column's routed place against the slices moving by up to 0.3 ns.
+       The main line keeps leaves off clock gates since run r55:
+       ``clk_core`` 0.497 ns, ``clk_bx`` 0.368 ns, top sign-off passed
+       with setup +0.448 ns. Open (``top_clock_skew``,
+       ``top_clock_bx_spread``); no release run yet.
    * - M6
      - The README held every release's tables
      - A chip team receiving the block needs the signed-off release alone.

@@ -568,6 +568,21 @@ Worst pin-channel register           821.7 um (exempt)      402.1 um (exempt)
 Placed utilization, spares included  52.0% (51.97%)         49.7% of the column
 ===================================  =====================  ==========================
 
+``make spare-maps`` draws each level's clusters on its hand-off database
+(``scripts/spare_map.tcl``): red squares are full clusters, green ones
+the basic mix, each with its number (the ``<cluster>`` of the names) and
+the outline of its 150 um reach; blue dots are the flip-flops that the
+spares serve, orange ones the pin-channel registers, and the grey boxes
+the macros, with the pin channels in yellow. The pictures are run r50's.
+
+.. image:: spares_slice.png
+   :width: 560
+   :alt: Spare clusters of the slice (run r50)
+
+.. image:: spares_top.png
+   :width: 560
+   :alt: Spare clusters of the top column (run r50)
+
 In the slice the spares' leakage is 62 nW of the slice's 7.1 uW and their
 clocks about 0.13 mW at the typical corner with default activity (a timing
 session on run r50's routed slice, not a sign-off figure), against the

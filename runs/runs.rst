@@ -501,6 +501,56 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 410,613 (slice)
      - slice SIGNOFF PASS with ``--release`` (51.97% placed, 342 spares); the routed rounds' count caught 12,809 and 12,902 nets that lost their extraction and read it again
+   * - r51
+     - top
+     - tree stage to views from r50's placed top: spares off the tree builder's sinks, late leaves only onto buffers
+     - +0.386
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 358,210
+     - T5: ``clk_core`` 0.496 ns, ``clk_bx`` 0.413 ns; setup under +0.40 ns; not merged
+   * - r52
+     - top
+     - r51 with the column leads changed; stopped after the tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clk_bx``'s column at its aim; ``clk_core``'s as r51's
+   * - r53
+     - top
+     - r52 with ``clk_core``'s reserve within the split's limit, to views
+     - +0.248 (round)
+     - 
+     - +0.061 (round)
+     - 0
+     - 
+     - 
+     - T5: ``clk_core`` 0.359 ns, ``clk_bx`` 0.412 ns, ``clk_axi`` 0.149 ns from ``clk_core``; not merged
+   * - r54
+     - top
+     - r51 with a 0.50 ns delay line on ``clk_bx``, to views
+     - +0.270
+     - 0.000
+     - +0.021
+     - 0
+     - 0
+     - 360,630
+     - T5: ``clk_bx`` 0.351 ns, ``clk_core`` 0.683 ns with its column 0.34 ns early; sign-off failed ``electrical`` (one pin at 306.8 fF against 300); not merged
+   * - r55
+     - top
+     - r50's flow with late leaves only onto buffers, to views
+     - +0.448
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 357,790
+     - T5: ``clk_core`` 0.497 ns, ``clk_bx`` 0.368 ns, no clock gate over two loads; top SIGNOFF PASS (``record`` against r50's rows); merged
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -517,8 +567,9 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r36_top_electrical.rst``, ``r37_release.rst``,
 ``r38_top_clock_attempts.rst`` (r38 to r40), ``r41_release.rst``,
 ``r42_slice_clock_balance.rst`` (r42 to r48), ``r49_spares_metal_eco.rst``
-(r49 and r50).
-In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
+(r49 and r50), ``r51_top_clock_spares.rst`` (r51 to r55).
+In r51, r54 and r55 WNS, TNS and hold are the top's sign-off run's, and in
+r53 the last round's own read, marked "(round)". In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r38 and r39 they are the routed last round's, read on its
 extraction at sign-off's capacitance without sign-off, and in r40, r41 and
 r48 the sign-off run's. In r43 to r47, "(read)" marks the ``func`` setup

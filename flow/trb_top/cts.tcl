@@ -234,7 +234,7 @@ detailed_placement
 # against the others, and its leaves differ by up to two buffer delays. A
 # leaf buffer or clock gate whose registers arrive more than a buffer's delay
 # after the mean of their clock moves up one level of the tree, while the net
-# there has room. The latest go first.
+# there has room and a buffer drives it. The latest go first.
 proc top_leaf_latency {driver arrivals} {
   set total 0.0
   set count 0
@@ -296,6 +296,15 @@ foreach clock {clk_core clk_bx clk_axi} {
     }
     set parent [[[$driver getInst] findITerm A] getNet]
     if {[llength [$parent getITerms]] > 8} {
+      continue
+    }
+    # Only a buffer takes the leaf: a clock gate (sg13g2_slgcp_1) has the
+    # drive of the smallest buffer. In run r50 six leaves of readout entry 0
+    # moved onto its gate, which then drove eight buf_8 inputs over 341 um at
+    # a slew of 0.99 ns on the routed slow corner, and the entry's registers
+    # arrived at 3.02 ns, 0.27 ns after release 1.3's latest.
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL" || ![string match sg13g2_buf_* [[[$parent_driver getInst] getMaster] getName]]} {
       continue
     }
     $pin disconnect
