@@ -791,8 +791,9 @@ named by their ``+test`` value, flow runs by their make target.
        column's routed place against the slices moving by up to 0.3 ns.
        The main line keeps leaves off clock gates since run r55:
        ``clk_core`` 0.497 ns, ``clk_bx`` 0.368 ns, top sign-off passed
-       with setup +0.448 ns. Open (``top_clock_skew``,
-       ``top_clock_bx_spread``); no release run yet.
+       with setup +0.448 ns, but its IR ECO database read +0.384 ns
+       against +0.40. Open (``top_clock_skew``, ``top_clock_bx_spread``,
+       ``top_eco_setup``); no release run yet.
    * - M6
      - The README held every release's tables
      - A chip team receiving the block needs the signed-off release alone.

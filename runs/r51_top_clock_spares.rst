@@ -272,7 +272,14 @@ development commit on 4591728); r55's change is the patch's late-leaf
 hunk of ``cts.tcl`` alone, and that hunk is the main line's since this
 record. r55's top passed sign-off with 30 checks, ``record`` among them
 against r50's rows (setup +0.448 ns, hold +0.056 ns, cell area
-357,790 um2); its IR ECO and rehearsal were not run. ``clk_bx`` still
+357,790 um2). Its IR ECO database passed sign-off with 31 checks,
+``record`` and ``frozen`` among them, but read +0.384 ns of setup
+against the +0.40 ns of design review T3: the worst path, the
+derandomizer's ``write_turn`` to ``event_rule``, lost 64 ps between the routed and the IR ECO
+database (the ECO adds straps and reroutes the nets they cross; which of
+the path's nets moved was not traced) (r50: +0.495 to +0.494 ns). Its top rehearsal (``make top-metal-eco
+METAL_ECO_AIM=far`` on that database, with r50's rehearsed slice) passed
+sign-off with 31 checks, ``record`` among them against r50's rows. ``clk_bx`` still
 spreads 0.368 ns against 0.35 ns and ``clk_core`` 0.497 ns against
 release 1.3's 0.463 ns. Open: each trunk's routed delay against its
 estimate, and a delay line on ``clk_core``'s column that the routed trims

@@ -550,7 +550,7 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0
      - 357,790
-     - T5: ``clk_core`` 0.497 ns, ``clk_bx`` 0.368 ns, no clock gate over two loads; top SIGNOFF PASS (``record`` against r50's rows); merged
+     - T5: ``clk_core`` 0.497 ns, ``clk_bx`` 0.368 ns, no clock gate over two loads; top, its IR ECO and its top rehearsal SIGNOFF PASS (``record`` against r50's rows), the IR ECO database at +0.384 ns of setup against +0.40; merged
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
