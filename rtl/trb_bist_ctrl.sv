@@ -12,6 +12,7 @@ module trb_bist_ctrl (
   input  logic        path_empty,
   output logic        start_pending,
   output logic        active,
+  output logic        running,
   output logic        done,
   output logic        fail_any,
   output logic        rejected,
@@ -48,23 +49,45 @@ module trb_bist_ctrl (
   // Start request
   // ==========================================================================
 
-  // A new write wins over the take or reject of an older one.
+  // A start is queued by its write and judged at up to two checks: the first
+  // in IDLE, the second in REQUEST once the clk_bx side answers. CTRL[1]
+  // reads 1 while a start is queued or waits for its second check, so that
+  // it reads 0 only once the outcome is final. A new write wins over the
+  // take or reject of an older one, and a start written while a request
+  // waits or runs stays queued for a check of its own.
+  logic queued;
+  logic judging;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      start_pending <= 1'b0;
+      queued <= 1'b0;
     end else if (start_write) begin
-      start_pending <= 1'b1;
+      queued <= 1'b1;
     end else if ((state == IDLE) & ~ack) begin
-      start_pending <= 1'b0;
+      queued <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      judging <= 1'b0;
+    end else if ((state == IDLE) & queued & ~ack & ~run_en & path_empty) begin
+      judging <= 1'b1;
+    end else if ((state == REQUEST) & ack) begin
+      judging <= 1'b0;
+    end
+  end
+
+  assign start_pending = queued | judging;
 
   // ==========================================================================
   // Sequence
   // ==========================================================================
 
   // The acknowledge of an earlier run must have dropped before a start is
-  // taken, because port A may still be about to resume writing.
+  // judged, because port A may still be about to resume writing. A start
+  // that is rejected, at either check, sets rejected and leaves done and
+  // fail as they were; only the take at the second check clears them.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       state      <= IDLE;
@@ -78,13 +101,10 @@ module trb_bist_ctrl (
 
       case (state)
         IDLE: begin
-          if (start_pending & ~ack) begin
+          if (queued & ~ack) begin
             if (run_en | ~path_empty) begin
               rejected <= 1'b1;
             end else begin
-              rejected <= 1'b0;
-              done     <= 1'b0;
-              fail     <= 20'd0;
               bist_req <= 1'b1;
               state    <= REQUEST;
             end
@@ -96,6 +116,9 @@ module trb_bist_ctrl (
         REQUEST: begin
           if (ack) begin
             if (path_empty) begin
+              rejected   <= 1'b0;
+              done       <= 1'b0;
+              fail       <= 20'd0;
               bist_start <= 1'b1;
               state      <= RUN;
             end else begin
@@ -116,10 +139,13 @@ module trb_bist_ctrl (
         end
 
         // Done is shown once port A writes again, so software never sees
-        // done while the run still holds busy.
+        // done while the run still holds busy. After a start rejected at the
+        // second check, done keeps its value.
         RELEASE: begin
           if (~ack) begin
-            done  <= ~rejected;
+            if (~rejected) begin
+              done <= 1'b1;
+            end
             state <= IDLE;
           end
         end
@@ -131,7 +157,10 @@ module trb_bist_ctrl (
     end
   end
 
+  // active holds trg_busy and port A from the first check on; running, read
+  // as STATUS[2], is 1 only from the take until done is shown.
   assign active   = (state != IDLE);
+  assign running  = (state == RUN) | ((state == RELEASE) & ~rejected);
   assign fail_any = |fail;
 
 endmodule

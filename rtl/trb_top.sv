@@ -438,6 +438,8 @@ module trb_top
   // BIST control
   // ==========================================================================
 
+  logic bist_running;
+
   trb_bist_ctrl u_bist_ctrl (
     .clk_core      (clk_core),
     .rst_n         (core_rst_n),
@@ -446,6 +448,7 @@ module trb_top
     .path_empty    (broadcast_idle & path_idle),
     .start_pending (bist_pending),
     .active        (bist_active),
+    .running       (bist_running),
     .done          (bist_done),
     .fail_any      (bist_fail_any),
     .rejected      (bist_rejected),
@@ -493,7 +496,7 @@ module trb_top
     .busy             (busy_core),
     .warning          (warning_core),
     .bist_pending     (bist_pending),
-    .bist_running     (bist_active),
+    .bist_running     (bist_running),
     .bist_done        (bist_done),
     .bist_fail_any    (bist_fail_any),
     .bist_rejected    (bist_rejected),

@@ -845,6 +845,19 @@ module trb_tb;
     polls        = 0;
     done_before  = march_done;
     wrong_before = march_wrong;
+
+    // The start is judged once CTRL[1] reads 0, and only then does STATUS[5]
+    // give its outcome.
+    forever begin
+      reg_read(REG_CTRL, value);
+      if (!value[1]) break;
+      polls++;
+      if (polls > 4000) begin
+        error("BIST_START never judged");
+        return;
+      end
+    end
+    polls = 0;
     forever begin
       status_read(value);
       if (value[5]) begin
@@ -1704,21 +1717,39 @@ module trb_tb;
   // trg_busy rises: a start that finds one of them queued is rejected
   task automatic bist_race_phase();
     logic [31:0] value;
+    logic [31:0] status_before;
+    logic [31:0] control;
+    logic [31:0] fail_before;
     longint      numbered_before;
     longint      write_crossing;
     longint      running_seen;
     bit          completed;
+    bit          shown_taken;
     int          met;
     met = 0;
     for (int trial = 0; trial < 4; trial++) begin
       start_run();
       wait_crossings(40);
+      status_read(status_before);
+      reg_read(REG_BIST_FAIL, fail_before);
       numbered_before = numbered;
       write_crossing  = crossing;
       model.loss_open = 1'b1;
       reg_write(REG_CTRL, CTRL_BIST);
       traffic = TRAFFIC_LIST;
       for (int k = 0; k < 3; k++) accept_list.push_back(crossing + 1 + trial % 2 + k);
+
+      // Software polls CTRL[1] and then reads STATUS. A start shown as taken,
+      // by STATUS[2] or by CTRL[1] at 0 with STATUS[5] clear, must not be
+      // rejected afterwards.
+      shown_taken = 1'b0;
+      repeat (4) begin
+        status_read(value);
+        if (value[2] && !value[5]) shown_taken = 1'b1;
+        reg_read(REG_CTRL, control);
+        status_read(value);
+        if (!control[1] && !value[5]) shown_taken = 1'b1;
+      end
       wait_crossings(8);
       traffic         = TRAFFIC_OFF;
       model.loss_open = 1'b0;
@@ -1728,8 +1759,12 @@ module trb_tb;
           status_read(value);
           if (!value[2]) break;
         end
-        if (!value[5] || value[2] || value[3])
+        if (!value[5] || value[2])
           error($sformatf("STATUS %08h after a BIST start that met a queued accept", value));
+        if (shown_taken) error("BIST start shown as taken, then rejected at the second check");
+        if (value[4:3] !== status_before[4:3])
+          error($sformatf("STATUS %08h after a rejected BIST start, %08h before it", value, status_before));
+        reg_expect(REG_BIST_FAIL, fail_before, "BIST_FAIL after a rejected BIST start");
         reg_expect(REG_CTRL, 32'd0, "CTRL after a rejected BIST start");
         met++;
       end else begin
