@@ -16,6 +16,17 @@ create_generated_clock -name clk_axi -source [get_ports clk_core] -divide_by 2 [
 set_clock_uncertainty -setup 0.522 [get_clocks clk_axi]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_axi]
 
+# The chip may leave the clk_axi port up to 0.10 ns from the clk_core port
+# (Monywa-TRB integration notes, section 4.1). Every path between the two
+# clocks lies inside the block and none is in its timing model, so the block
+# holds that skew itself: between them, setup takes the capturing clock's
+# uncertainty and hold its 0.05 ns, each plus 0.10 ns.
+set port_skew_axi 0.100
+set_clock_uncertainty -setup [expr {0.522 + $port_skew_axi}] -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -setup [expr {0.261 + $port_skew_axi}] -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -hold  [expr {0.050 + $port_skew_axi}] -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -hold  [expr {0.050 + $port_skew_axi}] -from [get_clocks clk_axi] -to [get_clocks clk_core]
+
 create_clock -name clk_bx -period 24.95 [get_ports clk_bx]
 set_clock_uncertainty -setup 0.749 [get_clocks clk_bx]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_bx]
