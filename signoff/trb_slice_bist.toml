@@ -1,6 +1,6 @@
 # Monywa-TRB slice partition: power and drop of the BIST run
 
-include = "signoff/trb_slice.toml"
+include = "signoff/trb_slice_common.toml"
 
 # Design review R6: the March test of the slice's macros, one at a time, is
 # held against the power virus. The window is the BIST run itself.

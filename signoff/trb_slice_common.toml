@@ -1,4 +1,5 @@
-# Monywa-TRB slice partition: implementation side of sign-off
+# Monywa-TRB slice partition: implementation side of sign-off, shared by the
+# power-virus configuration trb_slice.toml and the BIST run's trb_slice_bist.toml
 
 include = "signoff/trb_slice.limits.toml"
 design  = "designs/trb_slice.json"

@@ -120,3 +120,10 @@ reason = "scan chains are stitched in the layout flow; the ports stand in the RT
 start  = "$build/trb_slice/results/ihp-sg13g2/trb_slice/eco2/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
 reason = "clock buffers crowding a hot spot are spread to free sites nearby"
+
+# Power, drop and the handed-over activity come from the bench's power-virus
+# window (requirement 5).
+[power]
+workload = "+test=workload +seed=12"
+from_ns  = "power_window_start_ns"
+to_ns    = "power_window_end_ns"

@@ -94,3 +94,10 @@ reason = "scan chains are stitched in the layout flow; the ports stand in the RT
 start  = "$build/trb_slice/results/ihp-sg13g2/trb_slice/ecoir/6_final.odb"
 keep   = ["base_layers", "pins", "outline"]
 reason = "a metal-only change wires spare cells and cuts their ties"
+
+# Power, drop and the handed-over activity come from the bench's power-virus
+# window (requirement 5).
+[power]
+workload = "+test=workload +seed=12"
+from_ns  = "power_window_start_ns"
+to_ns    = "power_window_end_ns"

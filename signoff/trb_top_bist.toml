@@ -1,6 +1,6 @@
 # Monywa-TRB top level: power and drop of the BIST run
 
-include = "signoff/trb_top.toml"
+include = "signoff/trb_top_common.toml"
 
 # Design review R6: every engine runs its March test at once, each on one
 # macro at a time, and the whole is held against the power virus. The window

@@ -1,4 +1,5 @@
-# Monywa-TRB top level: implementation side of sign-off
+# Monywa-TRB top level: implementation side of sign-off, shared by the
+# power-virus configuration trb_top.toml and the BIST run's trb_top_bist.toml
 
 include = "signoff/trb_top.limits.toml"
 design  = "designs/trb_top.json"

@@ -120,3 +120,10 @@ reason = "registers sit on word addresses and are written whole; no writable reg
 start  = "$build/trb_top/results/ihp-sg13g2/trb_top/eco2/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
 reason = "clock buffers crowding a hot spot are spread to free sites nearby"
+
+# Power, drop and the handed-over activity come from the bench's power-virus
+# window (requirement 5).
+[power]
+workload = "+test=workload +seed=12"
+from_ns  = "power_window_start_ns"
+to_ns    = "power_window_end_ns"

@@ -114,3 +114,10 @@ reason = "registers sit on word addresses and are written whole; no writable reg
 start  = "$build/trb_top/results/ihp-sg13g2/trb_top/ecoir/6_final.odb"
 keep   = ["base_layers", "pins", "outline"]
 reason = "a metal-only change wires spare cells and cuts their ties"
+
+# Power, drop and the handed-over activity come from the bench's power-virus
+# window (requirement 5).
+[power]
+workload = "+test=workload +seed=12"
+from_ns  = "power_window_start_ns"
+to_ns    = "power_window_end_ns"
