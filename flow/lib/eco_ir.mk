@@ -163,6 +163,31 @@ eco-ir-after:
 # slice's sign-off and IR round beside the top's flow and the release bars on
 # the four sign-off configurations (scripts/release.sh, logs in
 # $(BUILD)/release). ECOIR_RUN names the run in the before and after record.
-.PHONY: release
+#
+# The release bars compare every figure with runs/signoff.csv, and signoff
+# writes that file only in a run without them. After a change that moves the
+# figures, RELEASE_FLAGS=--record runs the same steps and writes the records
+# from each configuration's run; once they are committed, make
+# release-signoff runs the six configurations again on that build with the
+# release bars, the slice's ahead of the top's that read their verdicts.
+RELEASE_FLAGS ?= --release
+.PHONY: release release-signoff
 release:
-	BUILD=$(BUILD) MAKE="$(MAKE)" SIGNOFF_FLAGS=--release ECOIR_RUN=$(ECOIR_RUN) scripts/release.sh
+	BUILD=$(BUILD) MAKE="$(MAKE)" SIGNOFF_FLAGS="$(RELEASE_FLAGS)" ECOIR_RUN=$(ECOIR_RUN) scripts/release.sh
+
+release-signoff:
+	mkdir -p $(BUILD)/release_signoff
+	status=0; \
+	for name in signoff-slice signoff-slice-eco signoff-slice-rehearsal; do \
+	  $(MAKE) --no-print-directory $$name SIGNOFF_FLAGS=--release > $(BUILD)/release_signoff/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	for name in signoff-top signoff-top-eco signoff-top-rehearsal; do \
+	  $(MAKE) --no-print-directory $$name SIGNOFF_FLAGS=--release > $(BUILD)/release_signoff/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	for name in signoff-slice signoff-slice-eco signoff-slice-rehearsal signoff-top signoff-top-eco signoff-top-rehearsal; do \
+	  line=$$(tail -1 $(BUILD)/release_signoff/$$name.log); echo "$$name: $$line"; \
+	  case "$$line" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	done; \
+	exit $$status

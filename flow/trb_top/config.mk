@@ -73,11 +73,14 @@ export CORNERS                 = slow fast
 export PLACE_DENSITY           = 0.60
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
-# Every repair aims at the release's +0.40 ns of setup slack at slow, and
+# Every repair aims over the release's +0.40 ns of setup slack at slow, and
 # hold keeps 0.05 ns over the SDC's 0.05 ns uncertainty. At r26 the margins
 # were 0 and 0.03 ns, and the top took four routed rounds. TOP_SETUP_MARGIN
 # carries the figure into place.tcl, where the flow clears its own variables.
-export TOP_SETUP_MARGIN        = 0.40
+# The margin is 0.10 ns over the +0.40 ns: sign-off's setup lay up to
+# 0.055 ns under the last routed round's own read, and the IR ECO took up to
+# 0.064 ns more from the worst path (runs r51 and r55).
+export TOP_SETUP_MARGIN        = 0.50
 export SETUP_SLACK_MARGIN      = $(TOP_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN       = 0.05
 # Repair aims 20% under the slew and capacitance limits, as in the slice:
