@@ -255,11 +255,16 @@ Port           Period (ns)  Setup margin   Relation
 
 The constraints create ``clk_axi`` on its port as a generated clock of the
 ``clk_core`` port, so every path between the two is timed as synchronous.
-The chip's clock generator must keep that phase at the block's ports: the
-block has no synchronizer between the two. Paths between ``clk_bx`` and
-the other two end in synchronizers or in words that a synchronized pointer
+The chip's clock generator must keep that phase at the block's ports, because
+the block has no synchronizer between the two. The ``clk_axi`` port may
+arrive at most 0.10 ns early or late of the ``clk_core`` port, at every
+corner. None of the paths between the two clocks is in the timing model, so
+the block's own constraints of ``func`` and ``mbist`` hold them to that
+skew. It is added to the uncertainty between the two clocks, which is
+0.622 ns into ``clk_axi`` and 0.361 ns into ``clk_core`` for setup and
+0.150 ns for hold. Paths between ``clk_bx`` and the other two end in synchronizers or in words that a synchronized pointer
 qualifies, and the constraints bound them by one ``clk_core`` period with
-no hold check. Hold margin is 50 ps for every clock, and the derates are
+no hold check. Hold margin is 50 ps within each clock, and the derates are
 5% early and late.
 
 4.2 Insertion delay
@@ -369,12 +374,15 @@ Mode       Clocks                                    Case analysis
 =========
 
 Each domain has its own active-low reset port, asynchronous at the port.
-Each port enters two-stage synchronizers in its own domain and in the far
-side of every crossing it touches, and every register behind them is reset
-synchronously (Monywa-TRB specification, section 6.1). Every reset port must
-be held low for at least 100 ns, alone or with the others (section 6.3). The
-effect of each is summarized below from the Monywa-TRB specification,
-section 6.2, and the Monywa-TRB interface, section 6.
+Each port enters two-stage synchronizers without an asynchronous clear in its
+own domain and in the far side of every crossing it touches, and every
+register behind them is reset synchronously (Monywa-TRB specification,
+section 6.1). Every reset port must be held low for at least 100 ns, alone or
+with the others (section 6.3). All three clocks must run at their rated
+periods while any reset port is low, because a domain whose clock is stopped
+never sees the reset. The effect of each port is summarized below from the
+Monywa-TRB specification, section 6.2, and the Monywa-TRB interface,
+section 6, which gives the edges after which each output follows a port.
 
 ================  ============================================================
 Reset             Clears
@@ -391,9 +399,12 @@ Reset             Clears
                   ``LATENCY`` and the three levels) to their defaults
 ================  ============================================================
 
-``trg_busy`` is 1 during every reset and stays 1 until the core has
-answered ready, and after a core reset until software has set ``RUN_EN``
-again.
+``trg_busy`` rises at the third ``clk_bx`` edge after any reset port falls.
+With ``RUN_EN`` at 1 it falls within six crossings after the last port rises,
+and after a core reset only once software has set ``RUN_EN`` again. An accept
+sampled before ``trg_busy`` has risen is numbered and then dropped with the
+queued accepts after ``rst_bx_n`` falls, and lost as the specification gives
+after ``rst_core_n`` falls.
 
 ==========
 7. Test
@@ -440,8 +451,8 @@ test as follows, with the registers of the Monywa-TRB interface, section 4.
    with both bits set is rejected.
 #. Poll ``CTRL[1]`` until it reads 0. If ``STATUS[5]`` is then 1, the start
    was rejected and the data path was not empty.
-#. Poll ``STATUS[3]`` (done). ``STATUS[2]`` is 1 while the run is requested
-   or running, and ``trg_busy`` stays 1 throughout.
+#. Poll ``STATUS[3]`` (done). ``STATUS[2]`` is 1 while the run is running,
+   and ``trg_busy`` stays 1 throughout.
 #. Read ``STATUS[4]`` (any fail) and ``BIST_FAIL``: bit 4s + m for macro m
    of slice s, bits 17:16 for the algorithm macros and 19:18 for the
    derandomizer banks.

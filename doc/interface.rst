@@ -95,8 +95,12 @@ falls only when no reset is in progress, the core has answered ready,
 ``RUN_EN`` is 1, no BIST run is requested or running and the derandomizer is
 not busy. The levels are compared with the occupancy in ``clk_core``, and the
 result passes two synchronizer stages and the output register, so a change
-reaches ``trg_busy`` and ``trg_warning`` within four crossings. ``trg_warning``
-is 0 during a ``clk_bx`` or core reset.
+reaches ``trg_busy`` and ``trg_warning`` within four crossings. With ``RUN_EN``
+at 1 and no other cause, ``trg_busy`` falls within six crossings after the last
+reset port rises, and after a ``clk_bx`` reset ``trg_warning`` shows the core's
+flag again within six crossings. ``trg_warning`` is 0 during a ``clk_bx``
+reset. A core reset reaches it only through the core's flag, so it can stay 1
+for up to four crossings after ``rst_core_n`` falls (section 6).
 
 A flag rises when the occupancy reaches its level and falls when the
 occupancy is below the level minus ``HYSTERESIS``. When ``HYSTERESIS`` is not
@@ -104,8 +108,8 @@ smaller than the level the difference is 0, and the flag stays high once raised
 until a core reset. A level of 0 keeps its flag high.
 
 ``LOST_COUNT`` adds the numbers missing before an accept carrying
-``ACCEPT_LOST`` when that accept is popped in ``clk_core``. Accepts discarded by
-a reset are not counted anywhere.
+``ACCEPT_LOST`` when that accept is popped in ``clk_core``. Accepts dropped or
+discarded by a reset are not counted anywhere.
 
 ==========
 3. Readout
@@ -163,12 +167,14 @@ write of a read-only register                                  OKAY, no effect
 any access while ``rst_axi_n`` is in effect                    not accepted (ready low)
 =============================================================  ==================================
 
-The core reset is seen by the slave through a synchronizer into ``clk_axi``.
-"During a core reset" means from the cycle that synchronized reset is seen until
-the cycle it ends. ``rst_axi_n`` also reaches the slave two ``clk_axi`` cycles
-after the port falls. An access in those two cycles can still be taken and
-answered, and a response that the master has not taken when the reset arrives
-is dropped.
+The slave reads the core reset at the output of its ``clk_core``
+synchronizer, which is timed as synchronous to ``clk_axi``. "During a core
+reset" means from the cycle that synchronized reset is seen until the cycle it
+ends. ``rst_axi_n`` reaches the slave at the third ``clk_axi`` edge after the
+port falls. A handshake at the first edge is answered at the second, and its
+response must be taken at the third. Handshakes at the second and third edges
+complete but get no response, and a response not taken by the third edge is
+dropped.
 
 4.2 Register map
 ----------------
@@ -188,7 +194,7 @@ Address    Name             Access  Side    Reset           Content
 0x014      ``WARN_LEVEL``   RW      axi     324             [10:0] occupancy at which warning rises
 0x018      ``BUSY_LEVEL``   RW      axi     464             [10:0] occupancy at which busy rises
 0x01C      ``HYSTERESIS``   RW      axi     64              [10:0] both flags fall below LEVEL - HYSTERESIS
-0x020      ``OCCUPANCY``    RO      core    0               [10:0] beats held in the derandomizer, 0 to 1024
+0x020      ``OCCUPANCY``    RO      core    0               [10:0] beats in the two derandomizer banks
 0x024      ``EVENT_COUNT``  RO      core    0               events whose trailer was written
 0x028      ``RULE_COUNT``   RO      core    0               completed events with ``RULE``
 0x02C      ``LOST_COUNT``   RO      core    0               accepts numbered but not queued
@@ -203,6 +209,11 @@ here for W = 7 (Monywa-TRB specification, section 7.3). The three counters are
 32 bits wide and wrap. Every write of ``CTRL`` sets ``RUN_EN`` to bit 0 of the
 data, so a write that starts BIST or clears the counters also writes
 ``RUN_EN``.
+
+``OCCUPANCY`` counts the beats in the derandomizer's two banks, 0 to 1,024.
+The five-beat prefetch buffer and the output register are not counted, so it
+reads up to six below the beats stored and reaches 1,024 with 1,030 stored.
+The warning and busy levels are compared with this count.
 
 The configuration registers (``WINDOW``, ``LATENCY`` and the three levels) are
 taken by the core for each accept when it is popped. Software changes them only
@@ -219,26 +230,31 @@ The fields of ``CTRL``, ``STATUS`` and ``BIST_FAIL`` are listed below.
 Field                  Access  Function
 =====================  ======  =================================================================
 CTRL[0] RUN_EN         RW      1 lets accepts in. Cleared by a core reset only.
-CTRL[1] BIST_START     W1S     writing 1 requests a BIST run. Reads 1 until the core takes or
-                               rejects the request, then 0. Writing 0 has no effect.
+CTRL[1] BIST_START     W1S     writing 1 requests a BIST run. Reads 1 until the start is taken
+                               or rejected at its last check, then 0. Writing 0 has no effect.
 CTRL[2] CLEAR_COUNT    W1      writing 1 clears ``EVENT_COUNT``, ``RULE_COUNT`` and
                                ``LOST_COUNT``. Reads 0.
-STATUS[0]              RO      busy as computed in ``clk_core``, before the synchronizer to
-                               ``clk_bx``
+STATUS[0]              RO      1 while the core withholds accept permission, that is with
+                               ``RUN_EN`` 0, a BIST run requested or running, the derandomizer
+                               busy, or the core not yet ready after a reset. Read before the
+                               synchronizer to ``clk_bx``.
 STATUS[1]              RO      warning as computed in ``clk_core``
-STATUS[2]              RO      BIST requested or running, from the start taken until the
-                               ``clk_bx`` side has released port A
-STATUS[3]              RO      BIST done, high from the end of a run until the next start or reset
+STATUS[2]              RO      BIST running, from the start taken until the ``clk_bx`` side
+                               has released port A after the run
+STATUS[3]              RO      BIST done, high from the end of a run until the next start taken
+                               or a core reset
 STATUS[4]              RO      BIST fail, the OR of ``BIST_FAIL``, valid with STATUS[3]
 STATUS[5]              RO      BIST start rejected. Set when a start meets ``RUN_EN`` = 1 or a
-                               data path that is not empty. Cleared by the next start taken.
+                               data path that is not empty at either check. Cleared by the next
+                               start taken.
 BIST_FAIL[4s+m]        RO      slice s, macro m (s and m 0 to 3)
 BIST_FAIL[17:16]       RO      algorithm macros 0 and 1
 BIST_FAIL[19:18]       RO      derandomizer banks 0 and 1
 =====================  ======  =================================================================
 
-``BIST_FAIL`` is valid while STATUS[3] is 1 and is cleared by a start and by a
-core reset.
+``BIST_FAIL`` is valid while STATUS[3] is 1 and is cleared by a start taken and
+by a core reset. A rejected start leaves STATUS[3], STATUS[4] and ``BIST_FAIL``
+as they were.
 
 =====================
 5. Requests that meet
@@ -250,15 +266,19 @@ listed below, or the order is stated to be free.
 ==============================================  =================================================================
 Case                                            Outcome
 ==============================================  =================================================================
-AXI read and write of one register together     The write is served first and the read returns the written
-                                                value. A read that was taken before the write's W arrived is
-                                                served first and returns the old value.
+AXI read and write of one register together     The read is served first and returns the old value only when
+                                                its AR handshake comes before the edge at which the write's
+                                                AW and W have both been taken and no earlier response is
+                                                still waiting. Otherwise the write is served first and the
+                                                read returns the written value.
 configuration written during a run              Allowed by the slave but outside the programming rule. Events
                                                 already popped keep the old value, and the accept at which
                                                 the new value is first used is free.
 ``CLEAR_COUNT`` while a counter counts          The clear wins, and that count is lost.
-Accept while ``trg_busy`` = 1                   Discarded (section 2). ``trg_busy`` includes every reset
-                                                and the BIST run, so no accept meets a reset or a test.
+Accept while ``trg_busy`` = 1                   Discarded (section 2). ``trg_busy`` includes the BIST run,
+                                                so no accept meets a test. It rises at the third ``clk_bx``
+                                                edge after a reset port falls, and an accept sampled before
+                                                then is handled as section 6 gives.
 Accept that breaks a trigger rule               Built with ``RULE`` (section 2).
 Accept while the accept FIFO is full            Number consumed, ``ACCEPT_LOST`` on the next queued accept,
                                                 ``LOST_COUNT`` incremented (section 2).
@@ -270,9 +290,9 @@ Two accepts queued for staging                  Served in number order. An accep
                                                 STATUS[5] is set, CTRL[1] reads 0 again and traffic goes on
                                                 undisturbed.
 ``BIST_START`` and ``RUN_EN`` = 1 in one write  Rejected, because the start is judged with the run enabled.
-``BIST_START`` soon after ``RUN_EN`` falls      Judged again when the ``clk_bx`` side answers. If an accept
-                                                sampled before ``trg_busy`` rose is still queued, the start is
-                                                rejected then.
+``BIST_START`` soon after ``RUN_EN`` falls      Judged again when the ``clk_bx`` side answers, and CTRL[1]
+                                                reads 1 until then. If an accept sampled before ``trg_busy``
+                                                rose is still queued, the start is rejected then.
 ``BIST_START`` during a BIST run                Held (CTRL[1] reads 1) and judged when the run has ended.
 ``RUN_EN`` written 1 during a BIST run          Stored. ``trg_busy`` stays high until the run ends.
 ``RUN_EN`` written 0 with events in flight      Accepted events complete and leave. ``trg_busy`` rises.
@@ -286,26 +306,66 @@ AXI access during a core reset                  SLVERR for core-side registers, 
 6. Resets at the ports
 ======================
 
-Every reset port is active low, may be asserted and released at any time and
-must stay low for at least 100 ns. The behaviour at the ports during each reset,
-and from the first cycle after it, is given below. The Monywa-TRB specification,
-section 6, describes the effect on events in flight.
+Every reset port is active low and asynchronous at the port, may be asserted
+and released at any time and must stay low for at least 100 ns. Each port
+enters two-stage synchronizers without an asynchronous clear in every domain
+it reaches, so it acts only at the edges of those clocks. All three clocks must
+run at their rated periods while any reset port is low, because a domain whose
+clock is stopped never sees the reset and the crossings are then left half
+cleared. The behaviour at the ports during each reset, and after it, is given
+below. The Monywa-TRB specification, section 6, describes the effect on events
+in flight.
 
 ================  ==========================================  ============================================
 Reset             During the reset                            After the reset
 ================  ==========================================  ============================================
-``rst_bx_n``      ``trg_busy`` 1, accepts discarded,          ``trg_busy`` falls once the core has
-                  no crossing written. A read in flight is    answered ready. Event numbers start at 0.
-                  aborted and its event completes with        Windows that reach back before the first
-                  ``DATA_LOST``. Queued accepts are dropped.  crossing written after the reset are lost
+``rst_bx_n``      ``trg_busy`` 1, no crossing written.        ``trg_busy`` falls once the core has
+                  A read in flight is aborted and its event   answered ready. Event numbers start at 0.
+                  completes with ``DATA_LOST``. Queued        Windows that reach back before the first
+                  accepts are dropped.                        crossing written after the reset are lost
                                                               (Monywa-TRB specification, section 6.2).
 ``rst_core_n``    ``ro_valid`` and ``ro_last`` 0,             ``RUN_EN`` is 0, so ``trg_busy`` stays 1
                   ``trg_busy`` 1, SLVERR for core-side        until software sets it. Counters, occupancy
-                  registers. Held events are lost.            and BIST results read 0.
+                  registers. Held and queued events are       and BIST results read 0.
+                  lost.
 ``rst_axi_n``     AXI ready and valid outputs 0,              Accesses are served normally once the
                   ``trg_busy`` 1. An access in progress       ready outputs rise (section 4.1). The
                   gets no response (section 4.1).             axi-side registers hold their defaults.
 ================  ==========================================  ============================================
+
+The outputs follow each port after the edges listed below. Edges are counted
+in the named clock, and edge 1 is the first that samples the port at its new
+level. A port change that falls close to an edge can move a figure by one
+edge.
+
+================  =================================  ========================  ==============================
+Reset             Output                             After the fall            After the rise
+================  =================================  ========================  ==============================
+``rst_bx_n``      ``trg_busy``                       1 from ``clk_bx`` edge 3  0 at ``clk_bx`` edge 5
+``rst_bx_n``      ``trg_warning``                    0 from ``clk_bx`` edge 3  the core's flag from
+                                                                               ``clk_bx`` edge 5
+``rst_core_n``    ``ro_valid``, ``ro_last``          0 from ``clk_core``       0 until the first event
+                                                     edge 3
+``rst_core_n``    ``trg_busy``                       1 from ``clk_bx`` edge 3  1 until ``RUN_EN`` is written,
+                                                                               then 0 within four crossings
+``rst_core_n``    ``trg_warning``                    the core's flag, 0 from   the core's flag
+                                                     ``clk_bx`` edge 3, 4
+                                                     or 5
+``rst_axi_n``     ``axi_awready``, ``axi_wready``,   0 from ``clk_axi``        ready 1 from ``clk_axi``
+                  ``axi_arready``, ``axi_bvalid``,   edge 3                    edge 3
+                  ``axi_rvalid``
+``rst_axi_n``     ``trg_busy``                       1 from ``clk_bx`` edge 3  0 at ``clk_bx`` edge 4, 5
+                                                                               or 6
+================  =================================  ========================  ==============================
+
+The figures after a rise hold with ``RUN_EN`` at 1, no other cause of busy and
+the other ports released earlier. ``trg_busy`` rises only at the third
+``clk_bx`` edge after a port falls. An accept sampled at the first two edges
+after ``rst_bx_n`` falls is numbered and then dropped with the queued accepts,
+with no event, no ``ACCEPT_LOST`` and no count in ``LOST_COUNT``, and one
+sampled at the third edge is discarded. Accepts sampled at the first three
+edges after ``rst_core_n`` falls are numbered and queued, and then lost as the
+Monywa-TRB specification, section 6.2, gives. ``rst_axi_n`` drops no accept.
 
 A transfer offered in the first cycle after a reset port rises may wait a few
 cycles while the reset leaves its synchronizer. It is not lost, because valid

@@ -223,9 +223,13 @@ Bit    Name             Set when
 =====  ===============  =====================================================================
 
 ``DATA_LOST`` in header 0 means that the window was known to be lost when the
-event started. The trailer flags are the header flags with the lost bit of every
-fragment ORed into ``DATA_LOST``. A lost window has all-zero algorithm beats and
-four empty fragments with their lost bit set.
+event started, from the fill count or the horizon. The trailer flags are the
+header flags with the lost bit of every fragment ORed into ``DATA_LOST``. A
+lost window has all-zero algorithm beats and four empty fragments with their
+lost bit set. A read aborted by a ``clk_bx`` reset shows in the fragments and
+the trailer. Its algorithm beats are zeros where the abort met the top's
+algorithm read and carry the window's bits otherwise, and header 0 does not
+show the abort.
 
 3.2 Fragment
 ------------
@@ -394,9 +398,15 @@ the following holds, each condition synchronized into ``clk_bx``:
 * a BIST run is requested or running,
 * the derandomizer is busy.
 
+With ``RUN_EN`` at 1 and no other cause, ``trg_busy`` falls within six crossings
+after the last reset port rises.
+
 The derandomizer is busy from the cycle its occupancy reaches ``BUSY_LEVEL`` until
 the occupancy falls below ``BUSY_LEVEL`` - ``HYSTERESIS``. ``trg_warning`` follows
-``WARN_LEVEL`` in the same way. Occupancy counts beats held in the derandomizer.
+``WARN_LEVEL`` in the same way. Occupancy counts the beats held in the
+derandomizer's two banks. The five-beat prefetch buffer and the output register
+are not counted, so occupancy reads up to six below the beats stored and
+reaches 1,024 with 1,030 stored. The levels are compared with this count.
 
 ==========
 6. Resets
@@ -407,7 +417,10 @@ the occupancy falls below ``BUSY_LEVEL`` - ``HYSTERESIS``. ``trg_warning`` follo
 
 Each domain has its own active-low reset port (``rst_core_n``, ``rst_bx_n``,
 ``rst_axi_n``), asynchronous at the port. Each passes a two-stage ``trb_sync``
-into its own domain, and every other flip-flop uses a synchronous reset. A reset
+without a reset into its own domain, and the flip-flops behind the port
+synchronizers use synchronous resets. A reset therefore acts only at clock
+edges, and all three clocks must run at their rated periods while any reset
+port is low. A reset
 that clears one side of a crossing is also synchronized into the other domain
 and clears that side, so a reset of one domain alone leaves no crossing half
 full. No port accepts a transfer while the logic behind it is in reset.
@@ -423,7 +436,8 @@ Reset             Effect
 ``rst_bx_n``      The crossing counter, fill counter, rule history, event number and the FIFO
                   write side restart. The first crossing written afterwards is the one sampled
                   at the sixth ``clk_bx`` edge after the rise, and port A writes it at the
-                  seventh. Seen in ``clk_core``, the reset clears the FIFO read side,
+                  seventh. It has address 3 in header 1, and each later crossing the next
+                  address modulo 512. Seen in ``clk_core``, the reset clears the FIFO read side,
                   so queued accepts are discarded, and reaches every reader as ``acc_abort``. A
                   read in flight stops, and its fragment is still sent, framed as usual, with mask
                   0 and the lost bit. That event completes with ``DATA_LOST`` in its trailer.
@@ -435,7 +449,8 @@ Reset             Effect
                   crossing one crossing after ``trg_busy`` has risen, so every accept
                   sampled while ``trg_busy`` reads 0 is still numbered. Queued accepts,
                   including one taken in that last crossing, are lost without
-                  ``ACCEPT_LOST``, while event numbering goes on. Held events are lost, and ``ro_valid`` and ``ro_last`` are
+                  ``ACCEPT_LOST``, while event numbering goes on. The first accept queued
+                  after the reset carries no ``ACCEPT_LOST`` for accepts lost before it. Held events are lost, and ``ro_valid`` and ``ro_last`` are
                   low.
                   ``trg_busy`` rises and stays high until the core is out of reset, a ready
                   flag has crossed back and ``RUN_EN`` has been set again. The AXI slave
@@ -458,8 +473,9 @@ cost one period, which still leaves three ``clk_bx`` edges and eleven
 ``clk_core`` edges at which the synchronizers sample the reset. The core reset
 passed into ``clk_bx`` is therefore at least ten core cycles (87 ns, more than
 three crossing periods) long and is sampled by at least two ``clk_bx`` edges.
-Every register, including the synchronizer stages of the crossings, has a
-synchronous reset, so one sampled edge in each domain clears it.
+Every register behind the port synchronizers, including the synchronizer
+stages of the crossings, has a synchronous reset, so one sampled edge in each
+domain clears it.
 
 =====================
 7. Sizes and margins
@@ -505,19 +521,24 @@ the oldest crossing decides.
 An accept's FIFO entry is seen in ``clk_core`` at edge 3, and its age counter
 starts in that cycle. The entry can be sent for reading only while its age is
 below ``HORIZON``, whether it waits at the head of the FIFO or behind another
-entry. Its first read therefore comes at edge 5 + ``HORIZON`` at the latest.
-The horizon must satisfy 5 + ``HORIZON`` < 25.8, so ``HORIZON`` is at most 20.
-``HORIZON`` = 16 places the latest first read at edge 21, 4.8 cycles ahead of
-the overwrite at W = 7. An accept still waiting after ``HORIZON`` cycles is sent
-with ``acc_lost``, and its event has an empty payload and ``DATA_LOST``.
+entry, and the age check ends when the window is sent. A reader raises
+``acc_ready`` every other cycle while one staging buffer is free, so a second
+window can be sent three cycles into a read and then waits in the reader
+until that read ends, up to W - 3 cycles. The first read therefore comes at
+edge 5 + ``HORIZON`` + W - 3 at the latest. At W = 7 the horizon must satisfy
+9 + ``HORIZON`` < 25.8, so ``HORIZON`` is at most 16. ``HORIZON`` = 16 places
+the latest first read at edge 25, 0.8 cycle ahead of the overwrite. An accept
+still waiting after ``HORIZON`` cycles is sent with ``acc_lost``, and its event
+has an empty payload and ``DATA_LOST``.
 
 The ``LATENCY`` range keeps every read on crossings that port A has written and
 will not touch during the read.
 
-* Upper limit. The oldest slot must survive until edge 21, so
-  (512 - L - h) x 2.87 > 21, that is 512 - L - h >= 8 crossings. With h = 3
-  this gives L <= 501, so ``LAT_MAX`` = 500 leaves one spare crossing at
-  W = 7.
+* Upper limit. The oldest slot must survive until edge 25, so
+  (512 - L - h) x 2.87 > 25, that is 512 - L - h >= 9 crossings. With h = 3
+  this gives L <= 500. ``LAT_MAX`` = 500 is therefore the largest latency
+  that keeps the oldest slot until edge 25 ((512 - 500 - 3) x 2.87 = 25.8),
+  and the crossing of write delay at the macro is the only margin at W = 7.
 * Lower limit. The newest crossing k - L + W - 1 - h is written at edge
   k - L + W - h, which is k - L + 4 at W = 7. It must be written before the
   accept is sampled, so L >= 4. ``LAT_MIN`` = 8 keeps the newest crossing at
@@ -582,20 +603,23 @@ place because it carries the most chain traffic.
 8. BIST
 =========
 
-The BIST controller is started and read over AXI4-Lite. A start is taken only
-while ``RUN_EN`` is 0 and the data path is empty. The data path is empty when the
-accept FIFO is empty, the readers, chain and builder are idle, the derandomizer is
-empty and the output register holds no beat. A start at any other time is
-rejected and sets the reject bit in ``STATUS``.
+The BIST controller is started and read over AXI4-Lite. A start is judged at
+two checks, and each requires ``RUN_EN`` at 0 and an empty data path. The data
+path is empty when the accept FIFO is empty, the readers, chain and builder are
+idle, the derandomizer is empty and the output register holds no beat. A start
+that fails either check is rejected, sets the reject bit in ``STATUS`` and
+leaves STATUS[3], STATUS[4] and ``BIST_FAIL`` as they were.
 
-A taken start runs the following sequence.
+A start that passes the first check runs the following sequence.
 
 #. The controller raises a request that is synchronized into ``clk_bx``.
 #. The ``clk_bx`` side drops ``bx_wen`` for one whole crossing, so port A is
    idle, clears the fill counter, holds it at 0 and answers.
-#. The controller checks the data path again when the answer arrives. An accept
-   sampled just before ``trg_busy`` rose can still be queued, and the start is
-   then rejected and the request withdrawn.
+#. The controller checks the data path again when the answer arrives. The
+   start is taken if the path is still empty, which clears the reject bit,
+   STATUS[3], STATUS[4] and ``BIST_FAIL``. An accept sampled just before
+   ``trg_busy`` rose can still be queued, and the start is then rejected and
+   the request withdrawn.
 #. The four slice engines and the top engine start together. Each tests its
    macros one at a time with March C-, {up/down w0; up r0,w1; up r1,w0; down
    r0,w1; down r1,w0; up/down r0}, on ``clk_core``.

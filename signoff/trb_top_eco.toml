@@ -77,19 +77,19 @@ reason = "Gray pointers of the accept FIFO; BIST request and acknowledge held un
 scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_reset_ctrl.u_core_bx_sync.stage1", "u_reset_ctrl.u_core_sync.stage1"]
-reason = "asynchronous core reset, asserted at once and released through a synchroniser in each domain"
+reason = "asynchronous core reset port, whose fall and rise pass a two-stage synchronizer in each domain it reaches"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_bx_n"]
 to     = ["u_reset_ctrl.u_bx_core_sync.stage1", "u_reset_ctrl.u_bx_sync.stage1"]
-reason = "asynchronous crossing-clock reset, asserted at once and released through a synchroniser in each domain"
+reason = "asynchronous crossing-clock reset port, whose fall and rise pass a two-stage synchronizer in each domain it reaches"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_axi_n"]
 to     = ["u_reset_ctrl.u_axi_bx_sync.stage1", "u_reset_ctrl.u_axi_sync.stage1"]
-reason = "asynchronous AXI reset, asserted at once and released through a synchroniser in each domain"
+reason = "asynchronous AXI reset port, whose fall and rise pass a two-stage synchronizer in each domain it reaches"
 
 [[crossing]]
 scheme = "qualified"
