@@ -126,13 +126,9 @@ export CTS_BUF_DISTANCE       = 200
 # Run r38 put the routed column 0.38 ns (clk_core) and 0.10 ns (clk_bx)
 # after the slices. With the slow inner nets upsized on the extraction
 # (clock_eco.tcl), run r39's lead of 0.30 ns left clk_core's column 0.22 ns
-# early, hence 0.08 ns. clk_bx's routed column lands 0.12 to 0.16 ns late
-# of the slices whatever its lead (runs r51 to r57), and only a line long
-# enough to hold a delay gate gives the routed trims delay to take out: with
-# 0.50 ns the first round brought it to +0.005 ns (run r54), with 0.25 ns
-# (one or two buf_2) it stayed late.
+# early, hence 0.08 ns.
 export TOP_COLUMN_LEAD         = clk_core 0.08 clk_bx 0.00
-export TOP_COLUMN_LINE         = clk_core 0.25 clk_bx 0.50
+export TOP_COLUMN_LINE         = clk_core 0.25 clk_bx 0.25
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_macros.tcl
 
