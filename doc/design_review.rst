@@ -727,8 +727,9 @@ named by their ``+test`` value, flow runs by their make target.
      - On run r41's first top round the count finds none lost (the 44 are
        the round's own new and changed nets). In run r50 that routing left
        12,809 and 12,902 slice nets without extraction, and none after the
-       extraction was read again. ``make eco-extraction-refuses`` stops on
-       a rebuilt net. Open until a release run shows none lost.
+       extraction was read again (run r56: 17,556 and 17,649, then none).
+       ``make eco-extraction-refuses`` stops on a rebuilt net. Open until a
+       round loses none.
    * - M2
      - A column clock buffer over its fan-out
      - ``clkbuf_1_0_0_clk_core_column`` drove eight loads over 1,278 um
@@ -737,9 +738,9 @@ named by their ``+test`` value, flow runs by their make target.
      - low
      - A tree node spread over 800 um keeps one load free, and the split
        pass runs again after the leaves, SRAM branches and delay lines.
-     - Run r49 and r50, tree stage: the node split into two of four. Open
-       until a release run's routed report lists no clock cell over its
-       fan-out.
+     - Run r49 and r50, tree stage: the node split into two of four. Run
+       r56's routed report lists ``clkbuf_1_0__f_clk_core_column`` with
+       nine loads. Open.
    * - M3
      - No spare cells
      - A late functional fix could not be made in the metal layers alone.
@@ -755,7 +756,9 @@ named by their ``+test`` value, flow runs by their make target.
        (1.86%), worst 145.6 um placed and 147.7 um routed (r49: 151.5 um
        routed, on r49's slice). At the top the spare flip-flops stand
        among the tree builder's sinks, which left r50's column late of
-       the slices (M5).
+       the slices (M5). Run r56's top: 29 clusters, 2 flip-flops over
+       150 um (worst 339.6 um) on the column's north edge, where the spare
+       stage found no legal site. Open.
    * - M4
      - No metal-only change path
      - The release after this one is to be a change in metal alone.
@@ -772,8 +775,9 @@ named by their ``+test`` value, flow runs by their make target.
        rehearsed ``bist_done``. In run r50 both rehearsals passed every
        check but ``record`` (and the top's ``levels``, which reads the
        slice's verdict). The router moved 2 to 53 other nets
-       (``signoff/pending``, ``metal_eco_neighbours``). Open until the
-       release run.
+       (``signoff/pending``, ``metal_eco_neighbours``). Run r56: both
+       rehearsals SIGNOFF PASS with ``--record``, the top's at +0.026 ns of
+       setup. Open until a release run.
    * - M5
      - Figures kept
      - Every target of release 1.3 is to hold with the spares in.
@@ -792,8 +796,13 @@ named by their ``+test`` value, flow runs by their make target.
        The main line keeps leaves off clock gates since run r55:
        ``clk_core`` 0.497 ns, ``clk_bx`` 0.368 ns, top sign-off passed
        with setup +0.448 ns, but its IR ECO database read +0.384 ns
-       against +0.40. Open (``top_clock_skew``, ``top_clock_bx_spread``,
-       ``top_eco_setup``); no release run yet.
+       against +0.40. Run r56, with the BIST start, the ``clk_axi`` port
+       skew, the power window and a setup margin of 0.50 ns
+       (``runs/r56_main_line.rst``): all six configurations SIGNOFF PASS,
+       ``clk_core`` 0.334 ns (met), ``clk_bx`` 0.507 ns, ``clk_bx`` SRAM
+       pins -0.167 ns, top setup +0.238 ns routed and +0.234 ns after the
+       IR ECO. Open (``top_clock_bx_spread``, ``top_eco_setup``,
+       ``top_spare_distance``); no release run yet.
    * - M6
      - The README held every release's tables
      - A chip team receiving the block needs the signed-off release alone.

@@ -10,7 +10,97 @@ Each earlier release of Monywa-TRB is kept here with its targets against the
 figures of its release run, newest first.
 
 ================
-1. Release 1.2
+1. Release 1.3
+================
+
+Release 1.3 rests on run r41, ``make release`` from a clean checkout of
+commit 85da560 with an empty build folder, which passed every step in
+2 h 21 min (``runs/r41_release.rst``). It rebuilt the top's clock
+distribution (design review T5) and changed nothing else: the slice and its
+figures are release 1.2's.
+
+The table gives the figures that release 1.3 moved, from run r41, beside
+release 1.2's (run r37). Clock figures are the top's clock report on the
+last routed round's database with its extraction at sign-off's capacitance,
+slow / fast. Spread is over every flip-flop of the clock, the slices'
+included. Every other row of release 1.2's table stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 30 20
+
+   * - Target
+     - Required
+     - Measured
+     - Release 1.2 (r37)
+   * - T5: ``clk_core`` trunk, port to the farthest slice pin (slow)
+     - 2.0 ns
+     - 1.386 ns
+     - 2.473 ns
+   * - T5: ``clk_core`` mean at the top's flip-flops (slow)
+     - 3.6 ns
+     - 2.507 ns
+     - 3.982 ns
+   * - T5: ``clk_core`` spread
+     - 0.35 ns
+     - 0.463 / 0.324 ns: missed at slow, inside the slices' own range (open)
+     - 0.916 / 0.411 ns
+   * - T5: ``clk_bx`` and ``clk_axi`` spread
+     - 0.35 ns
+     - 0.296 / 0.199 ns; 0.037 / 0.022 ns
+     - 0.303 / 0.158 ns; 0.027 / 0.022 ns
+   * - T5: ``clk_axi`` mean less ``clk_core``'s, top flip-flops
+     - within 0.10 ns
+     - -0.007 / -0.013 ns
+     - -0.235 / -0.117 ns
+   * - T5: top SRAM clock pins against their designed offsets
+     - within 0.10 ns
+     - ``clk_core`` -0.045 / -0.062 ns, ``clk_bx`` -0.096 / -0.062 ns
+     - -0.077 / -0.059 ns, +0.058 / +0.020 ns
+   * - T2: worst path from ``ro_ready`` (top, slow)
+     - fewer loads
+     - +0.625 ns into the readout's clock gate, the top's worst ``func``
+       setup path (sign-off, IR ECO database)
+     - +0.812 ns
+   * - T3: top ``func`` setup at slow, routed and after the IR ECO
+     - +0.40 ns
+     - +0.627 ns, +0.625 ns
+     - +0.437 ns, +0.437 ns
+   * - T3: top hold at fast, with 50 ps uncertainty
+     - 0 ns or better
+     - +0.063 ns, the same after the IR ECO
+     - +0.062 ns
+   * - T3: top routed repair rounds
+     - at most 2
+     - 2
+     - 2
+   * - T6: the top's drop at the six taps (power virus)
+     - 1.0%
+     - 0.454% (5.45 mV VDD, 5.41 mV VSS) at 106.92 mW
+     - 0.507% (6.08 mV VDD, 5.59 mV VSS) at 107.79 mW
+   * - T7: the top's worst drop, before and after its IR ECO
+     - 10% lower on each rail
+     - VDD 5.45 to 3.72 mV (-32%), VSS 5.41 to 3.40 mV (-37%); setup 2 ps lower, hold unchanged
+     - VDD 6.08 to 4.29 mV (-29%), VSS 5.59 to 3.45 mV (-38%)
+   * - Top clock power under the power virus
+     - reported
+     - 6.32 mW of 106.92 mW
+     - 7.13 mW of 107.79 mW
+   * - Cells, top (routed); top column utilization
+     - about 77,000 placed for the block; 52%
+     - 18,930 (89,262 for the block); 54.7% in the column's own rows
+     - 19,143; 55.2%
+   * - Flat timing and boundary comparison, every mode, slow and fast
+     - no negative slack; within 50 ps
+     - passed in every mode and corner on the signed-off and on the ECO netlists (``func`` +0.594 ns setup at slow, +0.022 ns hold at fast); boundary comparison at most 20 ps apart
+     - passed, at most 16 ps apart
+   * - Sign-off, ``trb_slice``, ``trb_top`` and both ECO configurations
+     - SIGNOFF PASS with the release bars
+     - SIGNOFF PASS with the release bars: ``trb_slice`` 29 checks, ``trb_top`` 30, ``trb_slice_eco`` 30 and ``trb_top_eco`` 31 (frozen, levels and record among them)
+     - SIGNOFF PASS (29, 30, 30, 31)
+
+================
+2. Release 1.2
 ================
 
 The table gives each target with the figure of run r37, unless the row
@@ -151,7 +241,7 @@ targets of release 1.2 (design review, rows T1 to T7), each with release
      - SIGNOFF PASS (29, 30, 30, 31)
 
 ================
-2. Release 1.1
+3. Release 1.1
 ================
 
 Release 1.1 rests on run r26, ``make release`` from a clean checkout of

@@ -551,6 +551,26 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 357,790
      - T5: ``clk_core`` 0.497 ns, ``clk_bx`` 0.368 ns, no clock gate over two loads; top, its IR ECO and its top rehearsal SIGNOFF PASS (``record`` against r50's rows), the IR ECO database at +0.384 ns of setup against +0.40; merged
+   * - r56
+     - both
+     - ``make release`` steps with ``--record``, clean clone of 2e111de
+     - +0.238
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 358,215
+     - BIST start, ``clk_axi`` port skew, power window, setup margin 0.50; all six configurations SIGNOFF PASS and recorded; T5 ``clk_core`` 0.334 ns met, ``clk_bx`` 0.507 ns; top setup +0.238 / +0.234 ns against +0.40; top spare distance failed
+   * - r57
+     - both
+     - r56 with ``clk_core``'s lead 0.04 and line 0.10, stopped in the first routed round
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - first round: ``clk_core`` column -0.030 ns, ``clk_bx`` +0.160 ns; no better than r56
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -567,8 +587,9 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r36_top_electrical.rst``, ``r37_release.rst``,
 ``r38_top_clock_attempts.rst`` (r38 to r40), ``r41_release.rst``,
 ``r42_slice_clock_balance.rst`` (r42 to r48), ``r49_spares_metal_eco.rst``
-(r49 and r50), ``r51_top_clock_spares.rst`` (r51 to r55).
-In r51, r54 and r55 WNS, TNS and hold are the top's sign-off run's, and in
+(r49 and r50), ``r51_top_clock_spares.rst`` (r51 to r55), ``r56_main_line.rst`` (r56 to
+r58).
+In r51, r54, r55 and r56 WNS, TNS and hold are the top's sign-off run's, and in
 r53 the last round's own read, marked "(round)". In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r38 and r39 they are the routed last round's, read on its
 extraction at sign-off's capacitance without sign-off, and in r40, r41 and
