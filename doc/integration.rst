@@ -11,10 +11,11 @@ Monywa-TRB integration notes
 ============
 
 These notes give what a chip team needs to place, power, clock, constrain
-and test the block. Every figure names the run that made it: run r41, the
-release run of 1.3, for the top level ``trb_top`` and for the slice
-``trb_slice``, on the databases that each level's IR ECO wrote, unless a
-section names another run. A figure that follows from the
+and test the block. Every figure names the run that made it: run r56, the
+main line's run after release 1.3, for the top level ``trb_top`` and for
+the slice ``trb_slice``, on the databases that each level's IR ECO wrote,
+unless a section names another run. Run r56 is not a release (Monywa-TRB
+README, targets and results). A figure that follows from the
 constraints or the RTL names that source instead. The function, ports and
 registers are given in the Monywa-TRB specification and the Monywa-TRB
 interface, and this document does not repeat them.
@@ -58,7 +59,7 @@ and the corner's ``trb_slice_C.spef`` under each of ``u_slice0`` to
 2.1 Outline
 -----------
 
-The die of run r41 is 6,144.00 x 1,334.34 um with its origin at the
+The die of run r56 is 6,144.00 x 1,334.34 um with its origin at the
 south-west corner (6,147.84 um wide up to release 1.1: the rebuilt slices
 are narrower). The drawn layout reaches 0.24 um beyond the die on the
 west and east sides (well and implant of the edge fill cells) and 0.63 um
@@ -69,7 +70,7 @@ kit's spacing to it.
 2.2 Signal pins
 ---------------
 
-All 842 signal pins sit on three edges, as counted in run r41's database
+All 842 signal pins sit on three edges, as counted in run r56's database
 below. The pins are 0.2 um wide and reach 1 um into the block. No signal
 pin is on the east edge.
 
@@ -119,21 +120,18 @@ y (um)                 Ports
 -------------------
 
 Most inputs present a few femtofarads (the timing model's median pin
-capacitance is 2.8 fF at the slow corner of run r41, and each clock port
+capacitance is 2.8 fF at the slow corner of run r56, and each clock port
 43 fF, the first trunk inverter). A few ports drive a long wire from the
 west edge before their first buffer, and the model gives them the wire's
-capacitance. The largest in run r41's slow model are listed below; they
-are up to 0.13 pF above release 1.2's (run r37), whose routes to the same
-buffers were shorter.
+capacitance. The largest in run r56's slow model are listed below.
 
 ====================================================================  ================
 Ports                                                                 Capacitance (pF)
 ====================================================================  ================
-``scan_in[19]``, ``trg_bx[11]``, ``scan_in[18]``                      0.219 to 0.250
-``trg_bx[3]``, ``scan_in[14]``, ``scan_in[15]``, ``trg_bx[10]``,      0.131 to 0.197
-``scan_in[16]``, ``scan_in[20]``
-``scan_in[17]``, ``trg_bx[8]``, ``trg_bx[7]``, ``trg_bx[4]``          0.102 to 0.117
-``trg_bx[0]``, ``trg_bx[2]``, ``scan_out[27]``                        0.080 to 0.089
+``scan_in[8]``, ``scan_in[10]``                                       0.254 to 0.255
+``scan_in[9]``, ``scan_in[13]``, ``scan_in[11]``, ``scan_in[7]``      0.187 to 0.217
+``scan_in[12]``                                                       0.155
+``test_mode``, ``scan_in[25]``, ``scan_in[26]``                       0.052 to 0.088
 ====================================================================  ================
 
 =========
@@ -147,7 +145,7 @@ The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters
 at six TopMetal2 taps, three on the north side and three on the south side,
 over the top column and over the channels between slices 0 and 1 and
 between slices 2 and 3 (Monywa-TRB specification, section 9.3). The taps of
-run r41 are given below. Each lies on the rail's outermost TopMetal2 strap,
+run r56 are given below. Each lies on the rail's outermost TopMetal2 strap,
 right above a TopMetal1 strap of the same rail, and each is 8 um high.
 The middle and east taps lie 3.84 um further west than in release 1.1,
 with the narrower die.
@@ -186,39 +184,38 @@ edge, and the same holds for the south VDD taps.
 3.2 Current
 -----------
 
-The power sign-off of run r41 gives 106.92 mW at the typical corner on the
-power-virus run, with each slice at the 20.66 mW of its own run (107.79 mW
-in release 1.2, whose top took 0.81 mW more in its clock trees). That is
-89.1 mA through each rail, and 111.4 mA at 1.25 times the power, the margin
-the drop limit is set at (Monywa-TRB specification, section 7.4). The BIST
-run draws 82.53 mW (68.8 mA) on the routed top before its IR ECO, with each
-slice at the 16.43 mW of its own BIST run.
+The power sign-off of run r56 gives 110.41 mW at the typical corner over
+the power-virus window of the workload run, with each slice at the
+21.13 mW of its own run's window. That is 92.0 mA through each rail, and
+115.0 mA at 1.25 times the power, the margin the drop limit is set at
+(Monywa-TRB specification, section 7.4). The BIST run draws 83.56 mW
+(69.6 mA) on the routed top before its IR ECO, with each slice at the
+16.69 mW of its own BIST run.
 
-Fed at its six taps alone, the routed top drops 0.454% (5.45 mV) on VDD
-and 0.451% (5.41 mV) on VSS under sign-off's analysis. The worst places
-lie at the column's clock buffers just north of derandomizer bank 0, on
-VDD at ``clkbuf_4_1_0_clk_core_column_regs`` (x = 268, y = 518 um) and on
-VSS at ``clkload204`` (x = 263, y = 522 um), about 550 um in a straight
-line from the nearest tap. The IR ECO joins the column's TopMetal1 strap
-ends to the rail's next TopMetal2 strap and adds straps over the hot
-spots; it moves no cell. After it the worst drop is 0.310% (3.72 mV) on
-VDD, at ``fanout9555`` (x = 504, y = 578 um), and 0.283% (3.40 mV) on
-VSS, at the same ``clkload204``. The currents that leave each tap of the
-hand-off database, after the ECO (``make tap-currents``), are given below.
+Fed at its six taps alone, the routed top drops 0.480% (5.76 mV) on VDD,
+at ``clkload219`` (x = 21, y = 775 um) on the column's west edge, and
+0.448% (5.38 mV) on VSS, at ``clkbuf_1_0_0_u_event_side.u_builder.beat_clk``
+(x = 302, y = 522 um), about 550 um in a straight line from the nearest
+tap. The IR ECO joins the column's TopMetal1 strap ends to the rail's next
+TopMetal2 strap and adds straps over the hot spots. It moves no cell.
+After it the worst drop is 0.341% (4.09 mV) on VDD, at
+``u_axi_regs.rule_count[29]`` (x = 6, y = 775 um), and 0.286% (3.43 mV) on
+VSS, at slice 3. The currents that leave each tap of the hand-off
+database, after the ECO (``make tap-currents``), are given below.
 
 ====  =====  ======  ========  ========
 Rail  Side   x 482   x 2,267   x 4,844
 ====  =====  ======  ========  ========
-VDD   north  11.92   14.85     16.03
-VDD   south  13.97   15.65     16.71
-VSS   north  13.57   13.86     15.34
-VSS   south  14.59   15.19     16.57
+VDD   north  13.27   15.10     16.34
+VDD   south  14.35   15.91     17.03
+VSS   north  14.33   14.24     15.71
+VSS   south  15.18   15.58     16.97
 ====  =====  ======  ========  ========
 
 Currents are in mA, by tap position (x in um, rounded), and add up to the
-rail's 89.12 mA. Before the ECO the column's taps carried 6.02 to
-7.58 mA and the others 18.04 to 20.13 mA: the ECO's links let the column
-draw from its own taps.
+rail's 92.01 mA. Before the ECO the column's taps carried 6.25 to
+7.99 mA and the others 18.55 to 20.76 mA, so the ECO's links let the
+column draw from its own taps.
 
 3.3 What the chip grid provides
 -------------------------------
@@ -228,8 +225,8 @@ drop limit of 24 mV per rail at 1.25 times the power-virus power is spent
 inside the block, measured from its pins: 15 mV in the top and 9 mV in a
 slice (Monywa-TRB specification, section 7.4). The chip's own drop up to the
 pins is outside that limit and must be budgeted by the chip. Fed at the six
-taps alone, the top's and a slice's own drop add up to 6.640 mV at 1.25
-times the power at slice 0 (VDD) in run r41, and 4.739 mV at slice 3
+taps alone, the top's and a slice's own drop add up to 7.154 mV at 1.25
+times the power at slice 0 (VDD) in run r56, and 4.889 mV at slice 3
 (VDD) after the IR ECO, against 24 mV. The chip's straps must not cross the block on any layer
 (section 9).
 
@@ -270,42 +267,39 @@ no hold check. Hold margin is 50 ps within each clock, and the derates are
 4.2 Insertion delay
 -------------------
 
-The top's clock report on run r41's last routed round, with its
+The top's clock report on run r56's last routed round, with its
 extraction at sign-off's capacitance, gives the mean clock arrival at the
-top's own registers, from the port, in the table below. The top's
-distribution is that of release 1.3 (Monywa-TRB design review, row T5) and
-the slices' trees those of release 1.2 (Monywa-TRB specification,
-section 9.4). The typical corner was not measured.
+top's own registers, from the port, in the table below (Monywa-TRB design
+review, row T5, and Monywa-TRB specification, section 9.4). The typical
+corner was not measured.
 
 =============  ==========  ==========
 Clock          slow (ns)   fast (ns)
 =============  ==========  ==========
-``clk_core``   2.507       1.191
-``clk_axi``    2.500       1.178
-``clk_bx``     2.389       1.212
+``clk_core``   2.480       1.157
+``clk_axi``    2.516       1.209
+``clk_bx``     2.519       1.242
 =============  ==========  ==========
 
-Release 1.2 (run r37) read 3.982, 3.747 and 3.334 ns at slow, and release
-1.1 (run r24) 4.683, 4.440 and 3.634 ns. ``clk_core`` reaches the farthest
-slice clock pin 1.386 ns after the port at slow. The timing model gives the
+Release 1.3 (run r41) read 2.507, 2.500 and 2.389 ns at slow. ``clk_core``
+reaches the farthest slice clock pin 1.283 ns after the port at slow. The timing model gives the
 earliest and latest arrival at the registers, slices included, as the
 clock-tree arcs of each clock pin, without derates and at a clock with no
-slew (run r41, rising edge).
+slew (run r56, rising edge).
 
 =============  =====================  =====================
 Clock          slow, min to max (ns)  fast, min to max (ns)
 =============  =====================  =====================
-``clk_core``   1.861 to 2.698         0.931 to 1.414
-``clk_axi``    2.403 to 2.439         1.138 to 1.160
-``clk_bx``     1.644 to 2.512         0.914 to 1.354
+``clk_core``   1.901 to 2.543         0.928 to 1.291
+``clk_axi``    2.426 to 2.493         1.173 to 1.208
+``clk_bx``     1.700 to 2.645         0.902 to 1.348
 =============  =====================  =====================
 
-Over every register, the slices' included, ``clk_core`` spreads 0.463 ns
-at slow and 0.324 ns at fast, ``clk_bx`` 0.296 and 0.199 ns and
-``clk_axi`` 0.037 and 0.022 ns. ``clk_core`` exceeds the 0.35 ns of the
-design review at slow (finding C1 and row T5): a slice's own registers
-span 0.374 ns, and the top's lie inside the slices' range. It stays an
-open item of release 1.3.
+Over every register, the slices' included, ``clk_core`` spreads 0.334 ns
+at slow and 0.230 ns at fast, ``clk_bx`` 0.507 and 0.224 ns and
+``clk_axi`` 0.067 and 0.035 ns (run r56). ``clk_bx`` exceeds the 0.35 ns of
+the design review at slow (row T5), because the top's column arrives late
+of the slices, and it stays an open item.
 
 ===================
 5. Port constraints
@@ -416,7 +410,7 @@ after ``rst_core_n`` falls.
 Every flip-flop of the block is on a scan chain, with one clock per chain.
 ``test_mode`` = 1 puts the clock gates' test enables on, and ``scan_en`` = 1
 selects the scan inputs; both are 0 in ``func`` and ``mbist``. The chains
-below are those of run r41, as the flow stitched them after global
+below are those of run r56, as the flow stitched them after global
 placement. In the top's netlist ``scan_in[7s + k]`` reaches chain k of
 slice s, so ports 0 to 27 belong to the slices and ports 28 to 34 to the
 top's own logic.
@@ -426,12 +420,13 @@ Ports              Clock       Flip-flops        Chains
 =================  ==========  ================  =======================
 7s to 7s + 5       clk_core    588, last 587     6 in each slice
 7s + 6             clk_bx      129               1 in each slice
-28 to 32           clk_core    501, then 500     5
+28 to 32           clk_core    501, 501, then    5
+                               500
 33                 clk_bx      437               1
 34                 clk_axi     122               1
 =================  ==========  ================  =======================
 
-That is 3,656 flip-flops a slice and 3,060 at the top, 17,684 in all. The
+That is 3,656 flip-flops a slice and 3,061 at the top, 17,685 in all. The
 longest chain takes 588 shift cycles, 23.5 us at the 40 ns of ``shift``.
 No chain changes clock, so no lock-up latch is needed. ``make
 top-scan-sim`` shifts a pattern through the top's chains with each slice
@@ -459,11 +454,11 @@ test as follows, with the registers of the Monywa-TRB interface, section 4.
 #. Write ``CTRL`` = 1 to let accepts in again.
 
 The test takes 20,496 core cycles plus the ``clk_bx`` handshake (derived
-in the specification). In the bench's BIST run of run r41's sign-off it
-lasted from 42,158.7 ns to 220,858.3 ns, 178.7 us. It runs in mode
-``mbist`` at the clocks of ``func``, and draws 82.53 mW at the typical
-corner (run r41, on the top before its IR ECO), below the power virus's
-106.92 mW.
+in the specification). In the bench's BIST run of run r56's sign-off it
+lasted from 45,167.2 ns to 224,006 ns, 178.8 us. It runs in mode
+``mbist`` at the clocks of ``func``, and draws 83.56 mW at the typical
+corner (run r56, on the top before its IR ECO), below the power virus's
+110.41 mW.
 
 =================
 8. Timing model
@@ -498,28 +493,29 @@ which the chip adds.
 ``make handoff`` times every port both ways, with the model alone and flat
 with both levels' netlists and extractions, under the same port constraints,
 and fails when a group of ports differs by more than 50 ps in worst setup or
-hold slack. For run r41's IR ECO databases, in ``func`` and ``mbist`` at the
-slow and fast corners, every group agrees within 31 ps (the hold of the
-trigger inputs at slow; every other group within 8 ps). Single ports
-differ by more than 50 ps in 4 port checks at slow in each mode and none at
-fast, the worst at ``scan_in[19]``, the port with the largest wire
-capacitance of section 2.3: the model sees its data 66 ps worse in setup
-and 61 ps better in hold at slow. The comparison's slacks are not sign-off's: the model has no
-registers whose mean clock arrival a port budget could follow, so both
-views take the port delays from the clock edge, as a chip's constraints
-written at its own clock pins would, and each register's insertion delay
-lands in the slack. An output's setup slack there is therefore about the
-insertion delay short (the scan outputs read -1.463 ns flat and
--1.455 ns in the model at slow on run r41), while the block's sign-off of
-run r41, with its budgets at the mean arrival, meets every output's setup
-at slow on the same database, by 1.190 ns at the worst output
-``scan_out[14]``. What the comparison judges is the difference between the
-views. A model written from the placed database of run r17 failed the
-comparison in 17 of the 18 judged groups at slow and in all 18 at fast.
+hold slack. For run r56's IR ECO databases, in ``func`` and ``mbist`` at the
+slow and fast corners, every group agrees within 9 ps (the setup of the
+trigger outputs at slow; every group within 2 ps at fast). Single ports
+differ by more than 50 ps in 10 port checks at slow in each mode and none
+at fast, the worst at ``scan_in[8]``, a port with the largest wire
+capacitance of section 2.3: the model sees its data 71 ps worse in setup
+and 66 ps better in hold at slow. The comparison's slacks are not
+sign-off's. The model has no registers whose mean clock arrival a port
+budget could follow, so both views take the port delays from the clock
+edge, as a chip's constraints written at its own clock pins would, and each
+register's insertion delay lands in the slack. An output's setup slack
+there is therefore about the insertion delay short (the scan outputs read
+-1.514 ns flat and -1.506 ns in the model at slow on run r56), while the
+block's sign-off of run r56, with its budgets at the mean arrival, meets
+every output's setup at slow on the same database, by 1.110 ns at the
+worst output ``scan_out[18]``. What the comparison judges is the
+difference between the views. A model written from the placed database of
+run r17 failed the comparison in 17 of the 18 judged groups at slow and in
+all 18 at fast.
 
-Run r41's sign-off meets hold by 63 ps at the fast corner, on a scan
-path between two algorithm-reader registers (``g_cross[5].line[46]`` to
-the scan input of ``g_cross[3].line[46]``), before and after the IR ECO.
+Run r56's sign-off meets hold by 65 ps at the fast corner, on a scan path
+between two algorithm-buffer registers (``bx_data_q[57]`` to the scan
+input of ``bx_data_q[58]``), before and after the IR ECO.
 
 8.3 What the model leaves out
 -----------------------------
@@ -566,39 +562,46 @@ or resizes around them leaves them alone. The table below gives the figures
 of the release run's hand-off databases.
 
 ===================================  =====================  ==========================
-Figure                               Slice (run r50)        Top column (run r50)
+Figure                               Slice (run r56)        Top column (run r56)
 ===================================  =====================  ==========================
-Clusters, of them full               35, 13                 31, 9
-Spare cells, ties apart              342 (2.11% placed)     288 (1.86% placed)
-Ties of the spares                   157                    129
-Worst flip-flop to a cluster         146.2 um placed,       145.6 um placed,
-                                     147.8 um routed        147.7 um routed
-Worst flip-flop to a full cluster    275.8 um placed,       281.2 um placed,
-                                     277.1 um routed        281.2 um routed
-Worst pin-channel register           821.7 um (exempt)      402.1 um (exempt)
-Placed utilization, spares included  52.0% (51.97%)         49.7% of the column
+Clusters, of them full               35, 13                 29, 11
+Spare cells, ties apart              342 (2.11% placed)     286 (1.84% placed)
+Ties of the spares                   157                    131
+Worst flip-flop to a cluster         146.2 um placed,       339.6 um placed and
+                                     147.8 um routed        routed (2 over 150 um)
+Worst flip-flop to a full cluster    275.8 um placed,       339.6 um placed and
+                                     277.1 um routed        routed (1 over 300 um)
+Worst pin-channel register           821.7 um (exempt)      421.7 um (exempt)
+Placed utilization, spares included  52.0% (51.97%)         not measured
 ===================================  =====================  ==========================
+
+The top misses the 150 um rule at two registers on the column's north
+edge, ``u_event_side.u_algo_buffer.bx_data_q[2]`` the worst, where the
+spare stage found no legal site nearer (run r56). The slice's figures are
+also run r50's, whose slice run r56 builds unchanged.
 
 ``make spare-maps`` draws each level's clusters on its hand-off database
 (``scripts/spare_map.tcl``): red squares are full clusters, green ones
 the basic mix, each with its number (the ``<cluster>`` of the names) and
 the outline of its 150 um reach; blue dots are the flip-flops that the
 spares serve, orange ones the pin-channel registers, and the grey boxes
-the macros, with the pin channels in yellow. The pictures are run r50's.
+the macros, with the pin channels in yellow. The pictures are run r56's.
 
 .. image:: spares_slice.png
    :width: 560
-   :alt: Spare clusters of the slice (run r50)
+   :alt: Spare clusters of the slice (run r56)
 
 .. image:: spares_top.png
    :width: 560
-   :alt: Spare clusters of the top column (run r50)
+   :alt: Spare clusters of the top column (run r56)
 
 In the slice the spares' leakage is 62 nW of the slice's 7.1 uW and their
 clocks about 0.13 mW at the typical corner with default activity (a timing
 session on run r50's routed slice, not a sign-off figure), against the
-slice's 20.92 mW on the sign-off workload. The worst VDD drop at a spare
-is 0.309 mV, against 0.804 mV over the whole slice (sign-off of run r50).
+slice's 20.92 mW over the whole sign-off workload (21.13 mW over its
+power-virus window in run r56). The worst VDD drop at a spare is 0.309 mV,
+against 0.804 mV over the whole slice (sign-off of run r50, over the whole
+workload run; not read again on run r56).
 
 =========================
 11. Metal-only changes
@@ -643,26 +646,24 @@ netlist. The rehearsal configurations ``trb_slice_rehearsal`` and
 ``trb_top_rehearsal`` are the pattern. The top's configuration reads the
 changed slice's views and sign-off for its levels check.
 
-The rehearsals of run r50 used the figures below. They rehearse the flow on
+The rehearsals of run r56 used the figures below. They rehearse the flow on
 the hand-off databases and are not product changes.
 
 ====================================  ==========================  ==========================
-Figure                                Slice (run r50)             Top (run r50)
+Figure                                Slice (run r56)             Top (run r56)
 ====================================  ==========================  ==========================
 Cone after mapping                    ``nand3_1``, ``nor2_1``,    ``nor3_1``, ``nor2_1``,
                                       two ``inv_1``, a spare      two ``inv_1``, a spare
                                       flip-flop                   flip-flop
-Clusters                              11 (flip-flop and three     26 (flip-flop and two
-                                      gates), 34                  gates), 7, 21
-Tie wires cut, nets routed again      8, 14                       8, 15
-Other nets moved by the router        2, one a clock net          52, most of them clock nets
+Clusters                              11 (flip-flop and three     23 (flip-flop and three
+                                      gates), 34                  gates), 28
+Tie wires cut, nets routed again      8, 14                       8, 13
+Other nets moved by the router        2, one a clock net          51, most of them clock nets
 Cells added, removed, resized, moved  0, 0, 0, 0                  0, 0, 0, 0
-Routing time                          311 s                       428 s
-``func`` setup / hold at sign-off     +0.640 / +0.019 ns          +0.494 / +0.027 ns
-Sign-off                              29 checks passed, all but   29 checks passed, all but
-                                      ``record``                  ``record`` and ``levels``
-                                                                  (the slice rehearsal's
-                                                                  verdict)
+Routing time                          453 s                       238 s
+``func`` setup / hold at sign-off     +0.640 / +0.019 ns          +0.026 / +0.065 ns
+Sign-off                              SIGNOFF PASS, 29 checks     SIGNOFF PASS, 30 checks
+                                      (``record`` written)        (``record`` written)
 ====================================  ==========================  ==========================
 
 Run r49's slice change moved Metal1 to Metal4 and Via1 to Via3 only, and
@@ -670,6 +671,6 @@ its Activ, GatPoly, Cont, nSD, pSD and NWell equal the hand-off GDS's
 (``make metal-eco-layers-trb_slice``). A change at one level must be timed
 at the other: in run r49 the slice's rehearsal met its own port budget and
 the top's rehearsal missed setup by 0.144 ns on the path from the changed
-``bist_done``; in run r50 the top met it (+0.494 ns). The router moves nets that the change does
+``bist_done``; in run r56 the top met it by 0.026 ns only. The router moves nets that the change does
 not touch, at the top clock trunks among them; their timing is sign-off's
 to judge, and the stage lists them.
