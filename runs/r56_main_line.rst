@@ -203,4 +203,50 @@ at -0.030 ns and ``clk_bx`` at +0.160 ns, no better than r56 on either. It
 was stopped in its first routed round to free the cores for r58.
 
 Run r58 is r56 with ``clk_bx``'s delay line at 0.50 ns (commit 814b96a,
-run r54's line), from a clean clone.
+run r54's line), from a clean clone. Its placement is r56's, so its spare
+distance misses the same way. Its tree stage laid ``clk_bx``'s column
+0.068 ns early with two delay cells. The first routed round read it
+0.032 ns early and the second 0.160 ns late again, and the routed clock
+report gives:
+
+===============================================  ==========  ==========  ==========
+Figure (slow / fast)                             Target      r56         r58
+===============================================  ==========  ==========  ==========
+``clk_core`` spread                              0.35        0.334 /     0.299 /
+                                                             0.230       0.201
+``clk_bx`` spread                                0.35        0.507 /     0.487 /
+                                                             0.224       0.237
+``clk_bx`` SRAM pins from designed offsets       ±0.10       -0.167 /    -0.185 /
+                                                             -0.102      -0.116
+``clk_axi`` less ``clk_core``                    ±0.10       +0.035      +0.000
+Sign-off ``func`` setup / hold (``trb_top``)     +0.40 / 0   +0.238 /    +0.410 /
+                                                             +0.065      +0.063
+===============================================  ==========  ==========  ==========
+
+The line did not hold ``clk_bx``'s column in place: the top's latest
+``clk_bx`` flip-flop still arrives at 2.721 ns against the slices' 2.522 ns.
+``trb_top`` failed sign-off on ``electrical``, one pin over its
+capacitance:
+
+::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_event_side.u_bist.check_expect$_SDFF_PN0_/Q 314.2 fF (at most 300)
+
+Its setup met +0.40 ns where r56's did not, on the same placement, so the
+setup loss of r56 comes from the tree and the routed rounds, not from the
+placement. Run r58 was stopped after the top's sign-off, and its flow is
+not in the main line (reverted in the commit after 814b96a).
+
+What is left
+============
+
+- ``clk_bx``: the latest flip-flops are single registers on leaf buffers of
+  inner tree nets and the slices' pins spread 0.15 ns. Neither the column's
+  lead (r53), its line (r54, r58) nor its place is the cause of the last
+  0.15 ns, and the next attempt should hang such registers on the nearest
+  leaf of their domain.
+- Setup: the routed rounds' reads on estimates of changed nets lay up to
+  0.27 ns from the extraction in r56 and 1 ps in r55; tracing the changed
+  nets of r56's round 2 is the next step.
+- The top's spare stage needs a legal site within 150 um of registers on
+  the column's north edge.

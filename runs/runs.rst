@@ -571,6 +571,16 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 
      - 
      - first round: ``clk_core`` column -0.030 ns, ``clk_bx`` +0.160 ns; no better than r56
+   * - r58
+     - both
+     - r56 with ``clk_bx``'s line 0.50, clean clone of 814b96a, stopped after the top's sign-off
+     - +0.410
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 
+     - T5: ``clk_core`` 0.299 ns, ``clk_bx`` 0.487 ns; ``trb_top`` failed ``electrical`` (one pin at 314.2 fF against 300); not merged
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -589,7 +599,7 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r42_slice_clock_balance.rst`` (r42 to r48), ``r49_spares_metal_eco.rst``
 (r49 and r50), ``r51_top_clock_spares.rst`` (r51 to r55), ``r56_main_line.rst`` (r56 to
 r58).
-In r51, r54, r55 and r56 WNS, TNS and hold are the top's sign-off run's, and in
+In r51, r54, r55, r56 and r58 WNS, TNS and hold are the top's sign-off run's, and in
 r53 the last round's own read, marked "(round)". In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r38 and r39 they are the routed last round's, read on its
 extraction at sign-off's capacitance without sign-off, and in r40, r41 and
