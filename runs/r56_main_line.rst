@@ -36,7 +36,7 @@ The changes
 Run r56
 =======
 
-Every step ran and every sign-off configuration passed. The one step that
+Every step ran, in 3 h 53 min, and every sign-off configuration passed. The one step that
 failed is ``signoff-checks``, on ``make spare-distance`` at the top (below).
 ``make release`` steps, from ``build/release/steps.txt``:
 
@@ -57,6 +57,8 @@ top-metal-eco                 0       7
 signoff-top-rehearsal         0       29
 signoff-bist                  0       9
 signoff-checks                2       39
+metal-eco-layers (both)       0       4, 48
+eco-ir-after                  0       30
 ============================  ======  =========
 
 The sign-off figures, from ``scripts/release_figures.py``:
