@@ -175,6 +175,16 @@ and the routed database kept +0.238 ns. In run r55 the last round's read
 and sign-off lay 1 ps apart. The gap of r56 is not yet explained by a
 trace of each changed net.
 
+Release bars
+------------
+
+Once the records were committed, ``make release-signoff`` ran the six
+configurations on r56's build at commit 76bacbe (flow as 2e111de, records
+r56's) with ``--release``. All six gave SIGNOFF PASS, with ``record``
+compared: ``trb_slice`` 29 checks, ``trb_slice_eco`` and
+``trb_slice_rehearsal`` 30, ``trb_top`` 30, ``trb_top_eco`` and
+``trb_top_rehearsal`` 31.
+
 Own checks
 ----------
 
