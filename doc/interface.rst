@@ -244,9 +244,9 @@ STATUS[2]              RO      BIST running, from the start taken until the ``cl
 STATUS[3]              RO      BIST done, high from the end of a run until the next start taken
                                or a core reset
 STATUS[4]              RO      BIST fail, the OR of ``BIST_FAIL``, valid with STATUS[3]
-STATUS[5]              RO      BIST start rejected. Set when a start meets ``RUN_EN`` = 1 or a
-                               data path that is not empty at either check. Cleared by the next
-                               start taken.
+STATUS[5]              RO      BIST start rejected. Set when a start meets ``RUN_EN`` = 1 at its
+                               first check, or a data path that is not empty at either check.
+                               Cleared by the next start taken.
 BIST_FAIL[4s+m]        RO      slice s, macro m (s and m 0 to 3)
 BIST_FAIL[17:16]       RO      algorithm macros 0 and 1
 BIST_FAIL[19:18]       RO      derandomizer banks 0 and 1
@@ -263,44 +263,45 @@ as they were.
 Where two requests meet on one address or resource, the outcome is fixed as
 listed below, or the order is stated to be free.
 
-==============================================  =================================================================
-Case                                            Outcome
-==============================================  =================================================================
-AXI read and write of one register together     The read is served first and returns the old value only when
-                                                its AR handshake comes before the edge at which the write's
-                                                AW and W have both been taken and no earlier response is
-                                                still waiting. Otherwise the write is served first and the
-                                                read returns the written value.
-configuration written during a run              Allowed by the slave but outside the programming rule. Events
-                                                already popped keep the old value, and the accept at which
-                                                the new value is first used is free.
-``CLEAR_COUNT`` while a counter counts          The clear wins, and that count is lost.
-Accept while ``trg_busy`` = 1                   Discarded (section 2). ``trg_busy`` includes the BIST run,
-                                                so no accept meets a test. It rises at the third ``clk_bx``
-                                                edge after a reset port falls, and an accept sampled before
-                                                then is handled as section 6 gives.
-Accept that breaks a trigger rule               Built with ``RULE`` (section 2).
-Accept while the accept FIFO is full            Number consumed, ``ACCEPT_LOST`` on the next queued accept,
-                                                ``LOST_COUNT`` incremented (section 2).
-Two accepts queued for staging                  Served in number order. An accept that cannot be sent within
-                                                ``HORIZON`` (16) core cycles, counted for its FIFO entry from
-                                                the cycle the entry is seen in ``clk_core``, is sent as lost,
-                                                and its event carries ``DATA_LOST``.
-``BIST_START`` during traffic                   Rejected when ``RUN_EN`` is 1 or the data path is not empty.
-                                                STATUS[5] is set, CTRL[1] reads 0 again and traffic goes on
-                                                undisturbed.
-``BIST_START`` and ``RUN_EN`` = 1 in one write  Rejected, because the start is judged with the run enabled.
-``BIST_START`` soon after ``RUN_EN`` falls      Judged again when the ``clk_bx`` side answers, and CTRL[1]
-                                                reads 1 until then. If an accept sampled before ``trg_busy``
-                                                rose is still queued, the start is rejected then.
-``BIST_START`` during a BIST run                Held (CTRL[1] reads 1) and judged when the run has ended.
-``RUN_EN`` written 1 during a BIST run          Stored. ``trg_busy`` stays high until the run ends.
-``RUN_EN`` written 0 with events in flight      Accepted events complete and leave. ``trg_busy`` rises.
-``ro_ready`` falls in the middle of an event    The beat is held and the event resumes when ``ro_ready``
-                                                returns (section 3).
-AXI access during a core reset                  SLVERR for core-side registers, OKAY for axi-side ones
-                                                (section 4.1).
-==============================================  =================================================================
+========================================================================  =================================================================
+Case                                                                      Outcome
+========================================================================  =================================================================
+AXI read and write of one register together                               The read is served first and returns the old value only when
+                                                                          its AR handshake comes before the edge at which the write's
+                                                                          AW and W have both been taken and no earlier response is
+                                                                          still waiting. Otherwise the write is served first and the
+                                                                          read returns the written value.
+configuration written during a run                                        Allowed by the slave but outside the programming rule. Events
+                                                                          already popped keep the old value, and the accept at which
+                                                                          the new value is first used is free.
+``CLEAR_COUNT`` while a counter counts                                    The clear wins, and that count is lost.
+Accept while ``trg_busy`` = 1                                             Discarded (section 2). ``trg_busy`` includes the BIST run,
+                                                                          so no accept meets a test. It rises at the third ``clk_bx``
+                                                                          edge after a reset port falls, and an accept sampled before
+                                                                          then is handled as section 6 gives.
+Accept that breaks a trigger rule                                         Built with ``RULE`` (section 2).
+Accept while the accept FIFO is full                                      Number consumed, ``ACCEPT_LOST`` on the next queued accept,
+                                                                          ``LOST_COUNT`` incremented (section 2).
+Two accepts queued for staging                                            Served in number order. An accept that cannot be sent within
+                                                                          ``HORIZON`` (16) core cycles, counted for its FIFO entry from
+                                                                          the cycle the entry is seen in ``clk_core``, is sent as lost,
+                                                                          and its event carries ``DATA_LOST``.
+``BIST_START`` during traffic                                             Rejected when ``RUN_EN`` is 1 or the data path is not empty.
+                                                                          STATUS[5] is set, CTRL[1] reads 0 again and traffic goes on
+                                                                          undisturbed.
+``BIST_START`` and ``RUN_EN`` = 1 in one write                            Rejected, because the start is judged with the run enabled.
+``BIST_START`` soon after ``RUN_EN`` falls                                Judged again when the ``clk_bx`` side answers, and CTRL[1]
+                                                                          reads 1 until then. If an accept sampled before ``trg_busy``
+                                                                          rose is still queued, the start is rejected then.
+``BIST_START`` during a BIST run                                          Held (CTRL[1] reads 1) and judged when the run has ended.
+``RUN_EN`` written 1 after a start's first check or during a BIST run     Stored. The start is judged on the data path alone, and ``trg_busy``
+                                                                          stays high until the run ends.
+``RUN_EN`` written 0 with events in flight                                Accepted events complete and leave. ``trg_busy`` rises.
+``ro_ready`` falls in the middle of an event                              The beat is held and the event resumes when ``ro_ready``
+                                                                          returns (section 3).
+AXI access during a core reset                                            SLVERR for core-side registers, OKAY for axi-side ones
+                                                                          (section 4.1).
+========================================================================  =================================================================
 
 ======================
 6. Resets at the ports

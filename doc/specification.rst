@@ -604,11 +604,12 @@ place because it carries the most chain traffic.
 =========
 
 The BIST controller is started and read over AXI4-Lite. A start is judged at
-two checks, and each requires ``RUN_EN`` at 0 and an empty data path. The data
-path is empty when the accept FIFO is empty, the readers, chain and builder are
-idle, the derandomizer is empty and the output register holds no beat. A start
-that fails either check is rejected, sets the reject bit in ``STATUS`` and
-leaves STATUS[3], STATUS[4] and ``BIST_FAIL`` as they were.
+two checks. The first requires ``RUN_EN`` at 0 and an empty data path, the
+second an empty data path. The data path is empty when the accept FIFO is
+empty, the readers, chain and builder are idle, the derandomizer is empty and
+the output register holds no beat. A start that fails either check is
+rejected, sets the reject bit in ``STATUS`` and leaves STATUS[3], STATUS[4]
+and ``BIST_FAIL`` as they were.
 
 A start that passes the first check runs the following sequence.
 
