@@ -148,7 +148,7 @@ export SLICE_SDC              = $(SDC_FILE)
 # Routing
 # ==============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/antennas.tcl
 
 # Antennas are repaired in antennas.tcl, with a ratio margin

@@ -22,19 +22,10 @@ source flow/trb_top/long_nets.tcl
 # can break the rule in the GDS while check_antennas passes. Every slice input
 # gets a diode beside its pin, and every gate that a slice drives one beside
 # the gate.
+source flow/lib/macro_diodes.tcl
 set block  [ord::get_db_block]
-set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set um     [$block getDbUnitsPerMicron]
-set count  0
-
-proc top_add_diode {block diode net x y} {
-  upvar count count
-  set inst [odb::dbInst_create $block $diode antenna_slice_$count]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr count
-}
+set ::macro_diode_count 0
 
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] ne "trb_slice"} {
@@ -57,7 +48,7 @@ foreach slice [$block getInsts] {
       set x [expr {$x >= [$edge xMax] - 2 * $um ? [$edge xMax] + 1 * $um : $x}]
       set y [expr {$y <= [$edge yMin] + 2 * $um ? [$edge yMin] - 12 * $um : $y}]
       set y [expr {$y >= [$edge yMax] - 2 * $um ? [$edge yMax] + 8 * $um : $y}]
-      top_add_diode $block $diode $net $x $y
+      macro_diode_add $block $net $x $y antenna_slice
       continue
     }
 
@@ -68,11 +59,19 @@ foreach slice [$block getInsts] {
         continue
       }
       set box [$inst getBBox]
-      top_add_diode $block $diode $net [$box xMax] [$box yMin]
+      macro_diode_add $block $net [$box xMax] [$box yMin] antenna_slice
     }
   }
 }
-utl::info FLW 940 "Placed $count antenna cells at the slice boundary"
+utl::info FLW 940 "Placed $::macro_diode_count antenna cells at the slice boundary"
+
+# ==============================================================================
+# Antenna cells at the SRAM pins
+# ==============================================================================
+
+# A diode across from each driven input of the algorithm and bank macros, and
+# beside each gate that their outputs drive (macro_diodes.tcl)
+macro_diodes {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} antenna_sram
 
 detailed_placement
 check_placement -verbose

@@ -53,13 +53,15 @@ set stub_pitch [expr {round($pitch / 11.0 / 0.01) * 0.01}]
 add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $stub_pitch \
   -offset [expr {$column + 20.0}] -number_of_straps [expr {4 * 11}]
 
-# TopMetal2 runs east-west over everything, on its track grid. The outermost
-# pairs lie wholly in the strips above and below the slices, where the taps
-# and the stubs meet them.
+# TopMetal2 runs east-west over everything and carries no signal. The
+# outermost pairs lie wholly in the strips above and below the slices, where
+# the taps and the stubs meet them. The straps of a pair are 8 um wide and
+# run the block's width side by side, so the kit's rule for lines over 5 um
+# wide with a parallel run over 50 um (TM2.bR) sets their spacing at 5 um.
 set pairs [expr {int(($height - 48.0) / 48.0) + 1}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 4.0 -pitch 48.0 -offset 6.0 \
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 5.0 -pitch 48.0 -offset 6.0 \
   -number_of_straps $pairs
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 4.0 -pitch 48.0 \
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 5.0 -pitch 48.0 \
   -offset [expr {floor(($height - 20.0) / 4.0) * 4.0 - 2.0}] -number_of_straps 1
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
