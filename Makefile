@@ -375,7 +375,7 @@ doc-routed-picture: top-eco
 # floorplan check (and the check refusing a rotated macro), and early
 # sign-off of the placed slice and of the top's synthesized netlist.
 .PHONY: ci ci-function ci-slice ci-top
-ci: ci-function sram-assertion-check staging-assertion-check ci-slice ci-top
+ci: ci-function sram-assertion-check staging-assertion-check kit-rules-refuses ci-slice ci-top
 
 ci-function:
 	signoff run signoff/trb_slice.toml --only lock,design,bench,coverage,mutants
@@ -499,6 +499,103 @@ channel-widths:
 	CHANNELS_LAYOUT=$(top_FINAL).odb openroad -no_init -no_splash -exit scripts/channel_widths.tcl \
 	  > $(CHECK_WORK)/classes/channels.txt 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|INFO|CHANNELS)" $(CHECK_WORK)/classes/channels.txt; exit $$status
+
+# ==============================================================================
+# Kit rules that sign-off does not report
+# ==============================================================================
+
+# The antenna rule counts a diode only from the metal that joins it, which
+# neither check_antennas nor the kit's antenna deck does, and check_antennas
+# sees no metal or gate inside a macro. antenna-strict runs a stricter copy
+# of the kit's deck (scripts/strict_antenna_deck.py, written into the build
+# folder) on each level's GDS with its macros; a ratio up to 1.1 times the
+# limit is listed and stands (scripts/kit_rules.py). topmetal-rules runs the
+# kit's TopMetal1 and TopMetal2 tables with their recommended rules, TM2.bR
+# among them, on the top's GDS. Each entry is NAME:TOP_CELL:GDS; the runs of
+# a target go side by side.
+PYTHON_EXE      ?= python3
+KIT_DRC_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_RULES_WORK   = $(CHECK_WORK)/kit_rules
+KIT_RULES_THREADS = 4
+ANTENNA_LAYOUTS ?= trb_slice:trb_slice:$(SLICE_FINAL).gds \
+  trb_slice_eco:trb_slice:$(slice_ecoir_DIR)/6_final.gds \
+  trb_top:trb_top:$(top_FINAL).gds trb_top_eco:trb_top:$(top_ecoir_DIR)/6_final.gds
+TOPMETAL_LAYOUTS ?= trb_top:trb_top:$(top_FINAL).gds trb_top_eco:trb_top:$(top_ecoir_DIR)/6_final.gds
+TOPMETAL_TABLES  = -rd tables="topmetal1 topmetal2" -rd no_feol=true -rd no_beol=true \
+  -rd no_offgrid=true -rd no_angle=true -rd no_pin=true -rd no_forbidden=true
+
+# $(1) kind (antenna or drc), $(2) deck, $(3) entries, $(4) extra deck
+# settings: one KLayout run per entry into $(KIT_RULES_WORK)/KIND_NAME.*,
+# then each report judged; a run that fails or leaves no report fails
+define kit_rules_run
+	mkdir -p $(KIT_RULES_WORK)
+	for entry in $(3); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; cell=$${rest%%:*}; gds=$${rest#*:}; \
+	  out=$(KIT_RULES_WORK)/$(1)_$$name; rm -f $$out.lyrdb $$out.rc; \
+	  ( klayout -b -r $(2) -rd input=$$gds -rd topcell=$$cell -rd report=$$out.lyrdb \
+	      -rd threads=$(KIT_RULES_THREADS) $(4) > $$out.log 2>&1; echo $$? > $$out.rc ) & \
+	done; wait; \
+	status=0; \
+	for entry in $(3); do \
+	  name=$${entry%%:*}; out=$(KIT_RULES_WORK)/$(1)_$$name; \
+	  if [ "$$(cat $$out.rc)" != 0 ]; then \
+	    echo "FAIL $$name: KLayout stopped with status $$(cat $$out.rc), see $$out.log"; status=1; continue; \
+	  fi; \
+	  python3 scripts/kit_rules.py $(1) $$name $$out.lyrdb > $$out.txt; rc=$$?; \
+	  grep -v "^STANDS" $$out.txt | head -20; grep -c "^STANDS" $$out.txt | sed 's/^/standing markers: /'; \
+	  [ $$rc = 0 ] || status=1; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: kit-rules antenna-strict topmetal-rules kit-rules-refuses
+kit-rules:
+	status=0; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
+	$(MAKE) --no-print-directory topmetal-rules || status=1; \
+	$(MAKE) --no-print-directory kit-rules-refuses || status=1; \
+	exit $$status
+
+$(KIT_RULES_WORK)/strict_antenna.drc: scripts/strict_antenna_deck.py
+	mkdir -p $(KIT_RULES_WORK)
+	python3 scripts/strict_antenna_deck.py $(KIT_DRC_DIR)/rule_decks/antenna.drc $@
+
+antenna-strict: $(KIT_RULES_WORK)/strict_antenna.drc
+	$(call kit_rules_run,antenna,$(KIT_RULES_WORK)/strict_antenna.drc,$(ANTENNA_LAYOUTS),)
+
+topmetal-rules:
+	$(call kit_rules_run,drc,$(KIT_DRC_DIR)/ihp-sg13g2.drc,$(TOPMETAL_LAYOUTS),$(TOPMETAL_TABLES))
+
+# Both checks on small layouts (scripts/antenna_probe_gds.py,
+# scripts/topmetal_probe_gds.py). The antenna check must fail on a gate
+# under a Metal3 plate of 385 times its area, and on the same gate with a
+# diode joined through Metal4 only, which the kit's own deck passes, and
+# pass it with the diode joined on Metal1. The TopMetal check must fail on
+# a line 4 um from a strap 8 um wide and pass it at 5 um.
+PROBE_WORK = $(KIT_RULES_WORK)/probes
+
+kit-rules-refuses: $(KIT_RULES_WORK)/strict_antenna.drc
+	mkdir -p $(PROBE_WORK)
+	$(PYTHON_EXE) scripts/antenna_probe_gds.py $(PROBE_WORK)/antenna_bad.gds $(PROBE_WORK)/antenna_late.gds \
+	  $(PROBE_WORK)/antenna_good.gds
+	$(PYTHON_EXE) scripts/topmetal_probe_gds.py $(PROBE_WORK)/topmetal_bad.gds $(PROBE_WORK)/topmetal_good.gds
+	@status=0; \
+	for probe in antenna-strict:ANTENNA_LAYOUTS:antenna:antenna_bad:FAIL \
+	             antenna-strict:ANTENNA_LAYOUTS:antenna:antenna_late:FAIL \
+	             antenna-strict:ANTENNA_LAYOUTS:antenna:antenna_good:PASS \
+	             topmetal-rules:TOPMETAL_LAYOUTS:drc:topmetal_bad:FAIL \
+	             topmetal-rules:TOPMETAL_LAYOUTS:drc:topmetal_good:PASS; do \
+	  set -- $$(echo $$probe | tr : ' '); target=$$1; layouts=$$2; kind=$$3; name=$$4; want=$$5; \
+	  $(MAKE) -s --no-print-directory $$target KIT_RULES_WORK=$(PROBE_WORK) \
+	    $$layouts=$$name:$${name%_*}_probe:$(PROBE_WORK)/$$name.gds > /dev/null 2>&1; rc=$$?; \
+	  verdict=$$(tail -1 $(PROBE_WORK)/$${kind}_$$name.txt 2>/dev/null); \
+	  case "$$verdict" in "$$want $$name: "*) ok=1 ;; *) ok= ;; esac; \
+	  [ $$want = PASS ] && [ $$rc != 0 ] && ok=; \
+	  [ $$want = FAIL ] && [ $$rc = 0 ] && ok=; \
+	  if [ -n "$$ok" ]; then echo "PASS $$target gives $$want on $$name: $$verdict"; \
+	  else echo "FAIL $$target on $$name: status $$rc, $${verdict:-no verdict}, not $$want"; status=1; fi; \
+	done; \
+	exit $$status
 
 # BIST enable assertion of both SRAM wrappers, quiet from a reset that reads
 # high at time 0 and firing on each violation planted after the reset

@@ -14,7 +14,9 @@
 #                  top-eco-ir once the slice's ECO views exist, and
 #                  signoff-top-eco once signoff-slice-eco has ended
 #   eco-ir-after:  IR maps before and after, flat timing and BIST on the ECO
-#                  netlists, the before and after record, the hand-off views
+#                  netlists, the before and after record, the hand-off views;
+#                  beside it kit-rules, the strict antenna deck and the
+#                  TopMetal rules on both levels' GDS
 #   rehearsal:     each level's base-layer digest, its metal-only change of
 #                  eco/rehearsal and that change's sign-off (the top's after
 #                  the slice's), and the digest check refusing a moved cell
@@ -129,7 +131,11 @@ else
 fi
 wait $slice_branch
 
+# The kit's rules that sign-off does not report, on both levels' GDS before
+# and after the IR ECO, beside the record of the IR round
+step kit-rules m kit-rules &
 step eco-ir-after m eco-ir-after ECOIR_RUN="$RUN"
+wait
 
 status=0
 for rc in "$LOGS"/*.rc; do
