@@ -299,6 +299,49 @@ proc eco_macro_pin_buffers {block} {
   list $added $nets
 }
 
+# Drivers over their capacitance limit on the extraction, each swapped for
+# the next drive strength of its cell (sg13g2_sdfrbpq_1 to _2), which keeps
+# its pins; the round legalizes and routes it again as a changed cell. A
+# driver without a stronger cell is listed and left.
+proc eco_upsize_drivers {block} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)" [string trim $line]]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set pin  [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco: capacitance violator $name is not one pin"
+    }
+    set inst   [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+      puts "eco: $name over its capacitance limit, $master has no size to step from"
+      continue
+    }
+    set bigger ""
+    foreach step {1 2 3 4 6 8 12 16} {
+      set candidate [[ord::get_db] findMaster $stem[expr {$size + $step}]]
+      if {$candidate ne "NULL"} {
+        set bigger $candidate
+        break
+      }
+    }
+    if {$bigger eq ""} {
+      puts "eco: $name over its capacitance limit, no cell stronger than $master"
+      continue
+    }
+    $inst swapMaster $bigger
+    puts "eco: $name over its capacitance limit, $master to [$bigger getName]"
+    incr count
+  }
+  puts "eco: $count drivers over their capacitance limit resized"
+}
+
 # Only outside the setup rounds: a setup round sizes on the extraction, and
 # it must see every net's extracted wires.
 if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""
@@ -574,6 +617,19 @@ if {$mode eq "repair"} {
   repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
   eco_extraction_check "before hold repair"
   repair_timing_helper -hold
+  # With ECO_LAST_FIXES, what the extraction still shows over a limit
+  # after the earlier rounds is mended here: a memory input over
+  # ECO_MACRO_PIN_SLEW gets its pin buffer as in a hold round, and a driver
+  # over its capacitance limit takes the next drive strength of its cell
+  # (eco_upsize_drivers). Run r59's slice left its first round with
+  # A_ADDR[2] of lanes 0 and 1 at 0.72 ns against 0.5952 and two flip-flops
+  # at 303 fF against 300, which repair_design had judged on wire-load
+  # models (EST-0027) and the setup round did not touch.
+  if {[info exists ::env(ECO_LAST_FIXES)] && $::env(ECO_LAST_FIXES)} {
+    eco_extraction_check "before the last fixes"
+    eco_macro_pin_buffers $block
+    eco_upsize_drivers $block
+  }
   # With ECO_SETUP_REPAIR_DESIGN, slew, capacitance and fan-out are repaired
   # last: the round routes the nets of its resized cells again, and in run
   # r35 that took u_builder.bd_data[34] from under its limit to 301.5 fF
