@@ -528,18 +528,21 @@ TOPMETAL_TABLES  = -rd tables="topmetal1 topmetal2" -rd no_feol=true -rd no_beol
 
 # $(1) kind (antenna or drc), $(2) deck, $(3) entries, $(4) extra deck
 # settings: one KLayout run per entry into $(KIT_RULES_WORK)/KIND_NAME.*,
-# then each report judged; a run that fails or leaves no report fails
+# then each report judged; a run that fails or leaves no report fails.
+# KLayout takes a relative path from the layout's folder, so every path it
+# gets is absolute.
 define kit_rules_run
 	mkdir -p $(KIT_RULES_WORK)
 	for entry in $(3); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; cell=$${rest%%:*}; gds=$${rest#*:}; \
-	  out=$(KIT_RULES_WORK)/$(1)_$$name; rm -f $$out.lyrdb $$out.rc; \
+	  out=$(abspath $(KIT_RULES_WORK))/$(1)_$$name; rm -f $$out.lyrdb $$out.rc; \
+	  case $$gds in /*) ;; *) gds=$$PWD/$$gds ;; esac; \
 	  ( klayout -b -r $(2) -rd input=$$gds -rd topcell=$$cell -rd report=$$out.lyrdb \
 	      -rd threads=$(KIT_RULES_THREADS) $(4) > $$out.log 2>&1; echo $$? > $$out.rc ) & \
 	done; wait; \
 	status=0; \
 	for entry in $(3); do \
-	  name=$${entry%%:*}; out=$(KIT_RULES_WORK)/$(1)_$$name; \
+	  name=$${entry%%:*}; out=$(abspath $(KIT_RULES_WORK))/$(1)_$$name; \
 	  if [ "$$(cat $$out.rc)" != 0 ]; then \
 	    echo "FAIL $$name: KLayout stopped with status $$(cat $$out.rc), see $$out.log"; status=1; continue; \
 	  fi; \
