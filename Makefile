@@ -170,14 +170,14 @@ endef
 # buf_1 fan-out chains, and every round on global-route estimates moved
 # slack that the next one read again on the extraction.
 # The second round then mends what its extraction still shows over a limit
-# (ECO_LAST_FIXES, flow/lib/eco.tcl).
+# or, for capacitance, within 5% of it (ECO_LAST_FIXES, flow/lib/eco.tcl).
 # The first round buffers SRAM inputs over 0.476 ns at slow, as the top's
 # does: a development build with the spare clusters reached sign-off with
 # B_BIST_ADDR[7] of lane 0 at 0.627 ns against the macro's 0.5952 ns
 SLICE_ECO = ECO_ROUTE_TCL=flow/trb_slice/global_route.tcl ECO_CLOCK_SLEW=0.14 ECO_DONT_USE=sg13g2_buf_1,sg13g2_buf_2 \
   ECO_MACRO_PIN_SLEW=0.476 'ECO_MACRO_PIN_MASTERS=RM_IHPSG13_*' ECO_MACRO_PIN_BUFFER=sg13g2_buf_4
 $(eval $(call eco_round,slice,trb_slice,base,$(slice_RESULTS)/6_final.odb,eco,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=hold))
-$(eval $(call eco_round,slice,trb_slice,eco,$(slice_eco_DIR)/6_eco_after.slow.spef,eco2,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=setup ECO_LAST_FIXES=1))
+$(eval $(call eco_round,slice,trb_slice,eco,$(slice_eco_DIR)/6_eco_after.slow.spef,eco2,$(SLICE_ECO) ECO_HOLD=1 ECO_MODE=setup ECO_LAST_FIXES=1 ECO_CAP_MARGIN=0.05))
 SLICE_FINAL_VARIANT = eco2
 SLICE_FINAL_DIR     = $(slice_$(SLICE_FINAL_VARIANT)_DIR)
 

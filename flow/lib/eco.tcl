@@ -299,28 +299,47 @@ proc eco_macro_pin_buffers {block} {
   list $added $nets
 }
 
-# Drivers over their capacitance limit on the extraction, each swapped for
-# the next drive strength of its cell (sg13g2_sdfrbpq_1 to _2), which keeps
-# its pins; the round legalizes and routes it again as a changed cell. A
-# driver without a stronger cell is listed and left.
+# Drivers within ECO_CAP_MARGIN (a fraction of the limit) of their
+# capacitance limit on the extraction, each swapped for the next drive
+# strength of its cell (sg13g2_sdfrbpq_1 to _2), which keeps its pins; the
+# round legalizes and routes it again as a changed cell. A driver without a
+# stronger cell is listed and left. The margin covers what the round's own
+# routing adds: run r60's top round left u_algo_reader.read_data[10] from
+# 295 fF on its extraction to 301.8 fF at sign-off against 300, after
+# rerouting the nets around the cells that it had changed.
 proc eco_upsize_drivers {block} {
+  set margin 0.0
+  if {[info exists ::env(ECO_CAP_MARGIN)] && $::env(ECO_CAP_MARGIN) ne ""} {
+    set margin $::env(ECO_CAP_MARGIN)
+  }
+  # The pins come sorted by slack; those within the margin of a limit up to
+  # 1.2 pF lie among the first 2000
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -max_count 2000 -digits 4
   set text [sta::redirect_string_end]
   set count 0
+  set read 0
   foreach line [split $text "\n"] {
-    if {![string match "*(VIOLATED)" [string trim $line]]} {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} \
+            [string trim $line] -> name limit cap slack verdict]} {
       continue
     }
-    set name [lindex $line 0]
+    incr read
+    if {$cap <= $limit * (1.0 - $margin)} {
+      continue
+    }
     set pin  [get_pins -quiet $name]
     if {[llength $pin] != 1} {
-      error "eco: capacitance violator $name is not one pin"
+      if {[llength [get_ports -quiet $name]] == 1} {
+        puts "eco: port $name within the margin of its capacitance limit, left"
+        continue
+      }
+      error "eco: capacitance check $name is not one pin"
     }
     set inst   [[sta::sta_to_db_pin $pin] getInst]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
-      puts "eco: $name over its capacitance limit, $master has no size to step from"
+      puts "eco: $name within the margin of its capacitance limit, $master has no size to step from"
       continue
     }
     set bigger ""
@@ -332,14 +351,18 @@ proc eco_upsize_drivers {block} {
       }
     }
     if {$bigger eq ""} {
-      puts "eco: $name over its capacitance limit, no cell stronger than $master"
+      puts "eco: $name within the margin of its capacitance limit, no cell stronger than $master"
       continue
     }
     $inst swapMaster $bigger
-    puts "eco: $name over its capacitance limit, $master to [$bigger getName]"
+    puts [format "eco: %s at %.1f fF against %.1f, %s to %s" $name [expr {$cap * 1000}] \
+            [expr {$limit * 1000}] $master [$bigger getName]]
     incr count
   }
-  puts "eco: $count drivers over their capacitance limit resized"
+  if {$read == 0} {
+    error "eco: no capacitance check read from report_check_types"
+  }
+  puts "eco: $count drivers within [expr {$margin * 100}]% of their capacitance limit resized"
 }
 
 # Only outside the setup rounds: a setup round sizes on the extraction, and
@@ -620,8 +643,8 @@ if {$mode eq "repair"} {
   # With ECO_LAST_FIXES, what the extraction still shows over a limit
   # after the earlier rounds is mended here: a memory input over
   # ECO_MACRO_PIN_SLEW gets its pin buffer as in a hold round, and a driver
-  # over its capacitance limit takes the next drive strength of its cell
-  # (eco_upsize_drivers). Run r59's slice left its first round with
+  # within ECO_CAP_MARGIN of its capacitance limit takes the next drive
+  # strength of its cell (eco_upsize_drivers). Run r59's slice left its first round with
   # A_ADDR[2] of lanes 0 and 1 at 0.72 ns against 0.5952 and two flip-flops
   # at 303 fF against 300, which repair_design had judged on wire-load
   # models (EST-0027) and the setup round did not touch.

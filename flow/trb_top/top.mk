@@ -149,12 +149,13 @@ top-clocks-routed: top-finish
 #
 # Each round trims the column's clock on its extraction before it repairs
 # (clock_eco.tcl); the second sees the first round's routing and mends what
-# its extraction still shows over a limit (ECO_LAST_FIXES, flow/lib/eco.tcl).
+# its extraction still shows over a limit or, for capacitance, within 5% of
+# it (ECO_LAST_FIXES, flow/lib/eco.tcl).
 TOP_ECO = ECO_ROUTE_TCL=flow/trb_top/route_layers.tcl ECO_CLOCK_SLEW=0.14 HOLD_SLACK_MARGIN=0.06 ECO_INPUT_HOLD_SHIFT=0.1 \
   ECO_DONT_USE=sg13g2_buf_1,sg13g2_buf_2 ECO_MACRO_PIN_SLEW=0.476 'ECO_MACRO_PIN_MASTERS=RM_IHPSG13_*' \
   ECO_MACRO_PIN_BUFFER=sg13g2_buf_4 ECO_SETUP_REPAIR_DESIGN=1
 $(eval $(call eco_round,top,trb_top,base,$(top_RESULTS)/6_final.odb,eco,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=hold ECO_CLOCK_TCL=flow/trb_top/clock_eco.tcl))
-$(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=setup ECO_LAST_FIXES=1 ECO_CLOCK_TCL=flow/trb_top/clock_eco.tcl))
+$(eval $(call eco_round,top,trb_top,eco,$(top_eco_DIR)/6_eco_after.slow.spef,eco2,$(TOP_ECO) ECO_HOLD=1 ECO_MODE=setup ECO_LAST_FIXES=1 ECO_CAP_MARGIN=0.05 ECO_CLOCK_TCL=flow/trb_top/clock_eco.tcl))
 top_FINAL_VARIANT = eco2
 top_FINAL_DIR     = $(top_$(top_FINAL_VARIANT)_DIR)
 top_FINAL         = $(top_FINAL_DIR)/6_final
