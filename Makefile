@@ -513,8 +513,10 @@ channel-widths:
 # folder) on each level's GDS with its macros; a ratio up to 1.1 times the
 # limit is listed and stands (scripts/kit_rules.py). topmetal-rules runs the
 # kit's TopMetal1 and TopMetal2 tables with their recommended rules, TM2.bR
-# among them, on the top's GDS. Each entry is NAME:TOP_CELL:GDS; the runs of
-# a target go side by side.
+# among them, on the top's GDS (topmetal-kit), and the project's own TM2.bR
+# check (topmetal-spacing, scripts/topmetal2_spacing.drc), since the kit's
+# passes two 8 um straps 4 um apart. Each entry is NAME:TOP_CELL:GDS; the
+# runs of a target go side by side.
 PYTHON_EXE      ?= python3
 KIT_DRC_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 KIT_RULES_WORK   = $(CHECK_WORK)/kit_rules
@@ -553,7 +555,7 @@ define kit_rules_run
 	exit $$status
 endef
 
-.PHONY: kit-rules antenna-strict topmetal-rules kit-rules-refuses
+.PHONY: kit-rules antenna-strict topmetal-rules topmetal-kit topmetal-spacing kit-rules-refuses
 kit-rules:
 	status=0; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \
@@ -569,27 +571,42 @@ antenna-strict: $(KIT_RULES_WORK)/strict_antenna.drc
 	$(call kit_rules_run,antenna,$(KIT_RULES_WORK)/strict_antenna.drc,$(ANTENNA_LAYOUTS),)
 
 topmetal-rules:
+	status=0; \
+	$(MAKE) --no-print-directory topmetal-kit || status=1; \
+	$(MAKE) --no-print-directory topmetal-spacing || status=1; \
+	exit $$status
+
+topmetal-kit:
 	$(call kit_rules_run,drc,$(KIT_DRC_DIR)/ihp-sg13g2.drc,$(TOPMETAL_LAYOUTS),$(TOPMETAL_TABLES))
+
+topmetal-spacing:
+	$(call kit_rules_run,tm2,$(abspath scripts/topmetal2_spacing.drc),$(TOPMETAL_LAYOUTS),)
 
 # Both checks on small layouts (scripts/antenna_probe_gds.py,
 # scripts/topmetal_probe_gds.py). The antenna check must fail on a gate
 # under a Metal3 plate of 385 times its area, and on the same gate with a
 # diode joined through Metal4 only, which the kit's own deck passes, and
-# pass it with the diode joined on Metal1. The TopMetal check must fail on
-# a line 4 um from a strap 8 um wide and pass it at 5 um.
+# pass it with the diode joined on Metal1. Both TopMetal checks must fail
+# on a line 4 um from a strap 8 um wide and pass it at 5 um; the project's
+# must also fail on two 8 um straps 4 um apart and pass them at 5 um.
 PROBE_WORK = $(KIT_RULES_WORK)/probes
 
 kit-rules-refuses: $(KIT_RULES_WORK)/strict_antenna.drc
 	mkdir -p $(PROBE_WORK)
 	$(PYTHON_EXE) scripts/antenna_probe_gds.py $(PROBE_WORK)/antenna_bad.gds $(PROBE_WORK)/antenna_late.gds \
 	  $(PROBE_WORK)/antenna_good.gds
-	$(PYTHON_EXE) scripts/topmetal_probe_gds.py $(PROBE_WORK)/topmetal_bad.gds $(PROBE_WORK)/topmetal_good.gds
+	$(PYTHON_EXE) scripts/topmetal_probe_gds.py $(PROBE_WORK)/topmetal_bad.gds $(PROBE_WORK)/topmetal_good.gds \
+	  $(PROBE_WORK)/topmetal_pair_bad.gds $(PROBE_WORK)/topmetal_pair_good.gds
 	@status=0; \
 	for probe in antenna-strict:ANTENNA_LAYOUTS:antenna:antenna_bad:FAIL \
 	             antenna-strict:ANTENNA_LAYOUTS:antenna:antenna_late:FAIL \
 	             antenna-strict:ANTENNA_LAYOUTS:antenna:antenna_good:PASS \
-	             topmetal-rules:TOPMETAL_LAYOUTS:drc:topmetal_bad:FAIL \
-	             topmetal-rules:TOPMETAL_LAYOUTS:drc:topmetal_good:PASS; do \
+	             topmetal-kit:TOPMETAL_LAYOUTS:drc:topmetal_bad:FAIL \
+	             topmetal-kit:TOPMETAL_LAYOUTS:drc:topmetal_good:PASS \
+	             topmetal-spacing:TOPMETAL_LAYOUTS:tm2:topmetal_bad:FAIL \
+	             topmetal-spacing:TOPMETAL_LAYOUTS:tm2:topmetal_good:PASS \
+	             topmetal-spacing:TOPMETAL_LAYOUTS:tm2:topmetal_pair_bad:FAIL \
+	             topmetal-spacing:TOPMETAL_LAYOUTS:tm2:topmetal_pair_good:PASS; do \
 	  set -- $$(echo $$probe | tr : ' '); target=$$1; layouts=$$2; kind=$$3; name=$$4; want=$$5; \
 	  $(MAKE) -s --no-print-directory $$target KIT_RULES_WORK=$(PROBE_WORK) \
 	    $$layouts=$$name:$${name%_*}_probe:$(PROBE_WORK)/$$name.gds > /dev/null 2>&1; rc=$$?; \

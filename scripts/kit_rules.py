@@ -3,6 +3,7 @@
 
   kit_rules.py antenna NAME REPORT   the strict antenna deck's report
   kit_rules.py drc NAME REPORT       a report of the kit's main deck
+  kit_rules.py tm2 NAME REPORT       a report of scripts/topmetal2_spacing.drc
 
 antenna: every category of the deck must be declared in the report (the deck
 ran to its end). A marker of the cumulative metal rules (Ant.b_<layer>)
@@ -12,7 +13,7 @@ another category (poly, contact, via, diode size and well rules). The
 strict deck counts a diode only from the metal layer that joins it, so its
 ratios are read from the marker's own values.
 
-drc: every marker fails, by rule.
+drc, tm2: every marker fails, by rule.
 
 Each failing marker is printed as NAME:kind:rule/RULE with its place. Exit
 status 0 when nothing fails, 1 when a marker fails, 2 when the report can't
@@ -109,7 +110,7 @@ def antenna(name, path):
     return 1 if failed else 0
 
 
-def drc(name, path):
+def drc(name, path, deck="the kit's deck"):
     categories, items = read(path)
     if not categories:
         print(f"ERROR: {path} declares no rule: the deck did not run")
@@ -121,16 +122,21 @@ def drc(name, path):
         more = f" and {len(places) - 3} more" if len(places) > 3 else ""
         print(f"FAIL {name}:drc:rule/{rule}: {len(places)} at {', '.join(places[:3])}{more}")
     verdict = "FAIL" if items else "PASS"
-    print(f"{verdict} {name}: {len(categories)} rules of the kit's deck, {len(items)} markers")
+    print(f"{verdict} {name}: {len(categories)} rules of {deck}, {len(items)} markers")
     return 1 if items else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4 or sys.argv[1] not in ("antenna", "drc"):
+    if len(sys.argv) != 4 or sys.argv[1] not in ("antenna", "drc", "tm2"):
         sys.exit(__doc__)
     kind, name, path = sys.argv[1:]
     try:
-        status = antenna(name, path) if kind == "antenna" else drc(name, path)
+        if kind == "antenna":
+            status = antenna(name, path)
+        elif kind == "drc":
+            status = drc(name, path)
+        else:
+            status = drc(name, path, "the project's TopMetal2 spacing deck")
     except Exception as error:  # an unread report is never a pass
         print(f"ERROR: {path}: {error!r}")
         status = 2
