@@ -94,6 +94,7 @@ export SKIP_REPORT_METRICS     = 1
 export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/global_place.tcl
 
 export PRE_RESIZE_TCL          = $(TOP_FLOW)/resize.tcl
+export PRE_DETAIL_PLACE_TCL    = $(TOP_FLOW)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place.tcl
 # Neighbouring registers without a reset share a tie cell
 export TIE_TILE                = 40
