@@ -15,7 +15,11 @@ and test the block. Every figure names the run that made it: run r56, the
 main line's run after release 1.3, for the top level ``trb_top`` and for
 the slice ``trb_slice``, on the databases that each level's IR ECO wrote,
 unless a section names another run. Run r56 is not a release (Monywa-TRB
-README, targets and results). A figure that follows from the
+README, targets and results). The main line's layout has changed since
+run r56 (antenna diodes at the SRAMs, the top's TopMetal2 pairs 5 um
+apart, the top's placement beside the slices), and run r62 measures it:
+the supply taps of section 3.1 are run r62's, and the other figures here
+have not been read again on run r62's databases. A figure that follows from the
 constraints or the RTL names that source instead. The function, ports and
 registers are given in the Monywa-TRB specification and the Monywa-TRB
 interface, and this document does not repeat them.
@@ -145,20 +149,21 @@ The block has one supply, VDD at 1.2 V, and ground VSS. Each rail enters
 at six TopMetal2 taps, three on the north side and three on the south side,
 over the top column and over the channels between slices 0 and 1 and
 between slices 2 and 3 (Monywa-TRB specification, section 9.3). The taps of
-run r56 are given below. Each lies on the rail's outermost TopMetal2 strap,
+run r62 are given below. Each lies on the rail's outermost TopMetal2 strap,
 right above a TopMetal1 strap of the same rail, and each is 8 um high.
 The middle and east taps lie 3.84 um further west than in release 1.1,
-with the narrower die.
+with the narrower die. The VDD taps lie 1 um further from the VSS taps
+than in run r56, since the straps of a pair are 5 um apart (rule TM2.bR).
 
 ====  =====  ======================  ==============  ==========
 Rail  Side   x (um)                  y (um)          Width (um)
 ====  =====  ======================  ==============  ==========
-VDD   north  479.60 to 483.60        1,318 to 1,326  4
-VDD   north  2,259.68 to 2,273.68    1,318 to 1,326  14
-VDD   north  4,837.28 to 4,851.28    1,318 to 1,326  14
-VDD   south  479.60 to 483.60        14 to 22        4
-VDD   south  2,259.68 to 2,273.68    14 to 22        14
-VDD   south  4,837.28 to 4,851.28    14 to 22        14
+VDD   north  479.60 to 483.60        1,319 to 1,327  4
+VDD   north  2,259.68 to 2,273.68    1,319 to 1,327  14
+VDD   north  4,837.28 to 4,851.28    1,319 to 1,327  14
+VDD   south  479.60 to 483.60        15 to 23        4
+VDD   south  2,259.68 to 2,273.68    15 to 23        14
+VDD   south  4,837.28 to 4,851.28    15 to 23        14
 VSS   north  471.60 to 475.60        1,306 to 1,314  4
 VSS   north  2,241.68 to 2,255.68    1,306 to 1,314  14
 VSS   north  4,819.28 to 4,833.28    1,306 to 1,314  14

@@ -721,7 +721,20 @@ column are reserved in the Metal5 strap pitch. The top routes up to TopMetal1
 and uses TopMetal2 for power only. Its TopMetal2 straps run east to west over
 the whole block and join every slice's TopMetal1 pins. North to south current
 flows in the top's own TopMetal1 straps in the top column and in the three
-channels, and the top's IR model counts no current through slice metal.
+channels, and the top's IR model counts no current through slice metal. The
+top's TopMetal2 straps are 8 um wide and run in VDD and VSS pairs 5 um apart,
+the kit's spacing beside a line over 5 um wide over a parallel run of more
+than 50 um (rule TM2.bR, checked on the top's routed GDS by ``make
+topmetal-rules``).
+
+Every macro input that a gate drives has an antenna diode (``antennanp``)
+just outside the macro's halo, across from its pin, and every standard-cell
+gate that a macro output drives has one beside it. This holds for the SRAMs
+in a slice and at the top, and for the slices at the top. Macro inputs held
+by a tie cell have none, since the tie joins the net on Metal1. Each level's
+routed GDS, with the macros' own metal and gates, is held to the kit's
+antenna rule counting a diode only from the metal layer that joins it to the
+gate (``make antenna-strict``).
 
 Each rail enters at six TopMetal2 pins, three on the north edge and three on the
 south edge. They are placed where the top has TopMetal1, over the top column and

@@ -581,6 +581,46 @@ area. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 
      - T5: ``clk_core`` 0.299 ns, ``clk_bx`` 0.487 ns; ``trb_top`` failed ``electrical`` (one pin at 314.2 fF against 300); not merged
+   * - r59
+     - slice
+     - ``make release`` steps with ``--record``, clean clone of 273cd2c, stopped after the slice's sign-off
+     - +0.608
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 
+     - SRAM diodes: strict antenna deck without a marker on the slice; ``trb_slice`` failed ``electrical`` (``A_ADDR[2]`` at 0.7245 ns, two pins at 303.2 and 302.9 fF); the second routed round's last fixes follow
+   * - r60
+     - both
+     - ``make release`` steps with ``--record`` at 67d226f from r59's routed slice
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - slice configurations SIGNOFF PASS; the three top configurations failed ``electrical`` (``read_data[10]`` at 301.8 fF against 300); ``make kit-rules`` passed; the capacitance margin of the last fixes follows
+   * - r61
+     - slice
+     - ``make slice-eco`` at 134d10a (without the diodes), ``make antenna-strict`` at 31f3988
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - strict antenna deck FAIL: 10 markers, lane 0's ``A_DIN[3]`` gates at 220.5 against 200; shows the check finding the fault
+   * - r62
+     - both
+     - ``make release`` steps with ``--record`` at 4d06499 from r59's routed slice, the top built three times
+     - +0.407
+     - 0.000
+     - +0.042
+     - 0
+     - 0
+     - 362,933
+     - top cells off the slices by their nets' side before legalization (first two top builds stopped in global routing, 976 and 2,359 of overflow); all six configurations SIGNOFF PASS and recorded; top setup +0.407 / +0.402 ns; T5 ``clk_core`` 0.423 ns and ``clk_bx`` 0.576 ns missed; top spare distance failed (197.3 um); ``make kit-rules`` passed
 
 Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r03_slice_tall_overflow.rst``, ``r04_slice_placed.rst``,
@@ -598,8 +638,10 @@ Records: ``r01_window_choice.rst``, ``r02_slice_first_outline.rst``,
 ``r38_top_clock_attempts.rst`` (r38 to r40), ``r41_release.rst``,
 ``r42_slice_clock_balance.rst`` (r42 to r48), ``r49_spares_metal_eco.rst``
 (r49 and r50), ``r51_top_clock_spares.rst`` (r51 to r55), ``r56_main_line.rst`` (r56 to
-r58).
-In r51, r54, r55, r56 and r58 WNS, TNS and hold are the top's sign-off run's, and in
+r58), ``r59_kit_rules.rst`` (r59 to r62).
+In r59 WNS, TNS and hold are the slice's sign-off run's, and r60 and r61
+have none recorded.
+In r51, r54, r55, r56, r58 and r62 WNS, TNS and hold are the top's sign-off run's, and in
 r53 the last round's own read, marked "(round)". In r09 and r11 to r26, WNS, TNS and hold are the sign-off run's, on extracted
 parasitics. In r38 and r39 they are the routed last round's, read on its
 extraction at sign-off's capacitance without sign-off, and in r40, r41 and

@@ -1,2 +1,2 @@
 # Base layers of the trb_slice hand-off database, written by scripts/base_digest.tcl
-ff964e96541174326dc40ed406967c6f0389b344cad58e7dc983d21fc8d0f9f5 50726 trb_slice
+b6b0e0324ee4ff0af7cd274da0b2440227c6de3cf80f78f5076bac7eecdc0bfa 51075 trb_slice

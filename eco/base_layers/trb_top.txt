@@ -1,2 +1,2 @@
 # Base layers of the trb_top hand-off database, written by scripts/base_digest.tcl
-a5cff1021493a9007c2fbe262c744385c4713bb59397f40de5d87b28a2b5cc3d 80566 trb_top
+10d4c08af4ddb601cf7de7d555dd3a8ae677a7b6be8a1f0869ea6d2593d8535d 80811 trb_top
